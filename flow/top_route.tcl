@@ -1,11 +1,14 @@
 source flow/openroad.tcl
 source flow/top_backend.tcl
 read_db $out/groute.odb
+# Detailed routing is most of the top's run time, so it alone gets twelve threads (its result does not depend on
+# the count); each iteration's violations are written, so that a slow run can be read before it ends.
+set_thread_count 12
 
 # M7 is the top signal layer; M8 served global routing only.
 set_routing_layers -signal [join $routing_layers -] -clock M4-M6
 utl::teeStringBegin
-set status [catch {detailed_route -output_drc $out/route_drc.rpt -verbose 1} result]
+set status [catch {detailed_route -output_drc $out/route_drc.rpt -drc_report_iter_step 1 -verbose 1} result]
 set text [utl::teeStringEnd]
 if {$status} {
   error $result
