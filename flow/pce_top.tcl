@@ -23,8 +23,8 @@ set rec_centre 0.3
 # power grid: the partition's pattern in the spine, M7 straps over the whole die
 set strap_pitch 5.4
 set m5_strap_offset 2.7
+set m5_strap_width 0.12
 set m5_strap_extent 0.312
-set m6_strap_offset 2.7
 set m7_strap_pitch 10.8
 set m7_strap_offset 5.4
 set m7_strap_width 0.544

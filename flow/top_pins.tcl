@@ -11,28 +11,62 @@ proc port_names {patterns} {
   return $names
 }
 
-# Pins on a vertical layer keep clear of that layer's supply straps.
+# Pins on a vertical layer keep clear of that layer's supply straps, and M7 pins of the channels between
+# partitions, where the power grid adds a strap pair of its own. pdngen's offset is the first strap's centre.
 proc on_free_track {x layer} {
-  global tech dbu strap_pitch m5_strap_offset m5_strap_extent m7_strap_pitch m7_strap_offset m7_strap_extent
+  global tech dbu strap_pitch m5_strap_offset m5_strap_width m5_strap_extent
+  global m7_strap_pitch m7_strap_offset m7_strap_width m7_strap_extent
   set track_pitch [[$tech findLayer $layer] getPitch]
   switch $layer {
-    M5 {lassign [list $strap_pitch $m5_strap_offset $m5_strap_extent] pitch offset extent}
-    M7 {lassign [list $m7_strap_pitch $m7_strap_offset $m7_strap_extent] pitch offset extent}
+    M5 {lassign [list $strap_pitch $m5_strap_offset $m5_strap_width $m5_strap_extent] pitch offset strap_width extent}
+    M7 {lassign [list $m7_strap_pitch $m7_strap_offset $m7_strap_width $m7_strap_extent] pitch offset strap_width extent}
   }
   set pitch [expr {round($pitch * $dbu)}]
-  set offset [expr {round($offset * $dbu)}]
+  set offset [expr {round(($offset - $strap_width / 2) * $dbu)}]
   set extent [expr {round($extent * $dbu)}]
   set clearance [expr {round(0.3 * $dbu)}]
+  set channels [expr {$layer eq "M7" ? [partition_channels] : {}}]
   # tracks start a quarter pitch in
   set track_offset [expr {$track_pitch / 4}]
   set x [expr {$track_offset + int(ceil(double($x - $track_offset) / $track_pitch)) * $track_pitch}]
   while {1} {
     set phase [expr {($x - $offset) % $pitch}]
-    if {$phase > $extent + $clearance && $phase < $pitch - $clearance} {
+    set free [expr {$phase > $extent + $clearance && $phase < $pitch - $clearance}]
+    foreach channel $channels {
+      lassign $channel west east
+      if {$x > $west - $clearance && $x < $east + $clearance} {
+        set free 0
+      }
+    }
+    if {$free} {
       return $x
     }
     incr x $track_pitch
   }
+}
+
+# x spans of the channels between neighbouring partitions of a row
+proc partition_channels {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set channels {}
+  foreach west $boxes {
+    set nearest ""
+    foreach east $boxes {
+      if {[$east yMin] == [$west yMin] && [$east xMin] >= [$west xMax]
+          && ($nearest eq "" || [$east xMin] < [$nearest xMin])} {
+        set nearest $east
+      }
+    }
+    if {$nearest ne ""} {
+      lappend channels [list [$west xMax] [$nearest xMin]]
+    }
+  }
+  return [lsort -unique $channels]
 }
 
 # edge is west, east, north or south; the pins spread evenly from start to end along it
