@@ -202,6 +202,7 @@ ci-early: ci-flow synth-top
 include scripts/checks.mk
 include flow/top_backend.mk
 include flow/backend.mk
+include eco/rev_b.mk
 
 # Every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks on the
 # final databases. It carries on past a failure, so that every miss is measured, and fails at the end.
@@ -214,5 +215,7 @@ signoff:
 	signoff run signoff/pce_beam.toml -j 6 || status=1; \
 	$(MAKE) --no-print-directory route-top gds-top || status=1; \
 	signoff run signoff/pce_top.toml -j 6 || status=1; \
-	$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory route-rev-b gds-rev-b || status=1; \
+	signoff run signoff/pce_top_rev_b.toml -j 6 || status=1; \
+	$(MAKE) --no-print-directory -k checks check-eco check-eco-fails $(FINAL_CHECKS) || status=1; \
 	exit $$status

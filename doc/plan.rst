@@ -602,8 +602,12 @@ edge lies over a partition. The recording bus enters on the north edge and
 leaves on the south edge, both centred at ``0.3 W`` (``0.7 W`` in revision
 B), on M7, four M7 tracks (0.256 um) a pin, so each side spans 66 um. Over
 a partition the global router leaves M7 only three of every nine tracks
-free, and at two tracks a pin the bus did not fit (run r08). The test pins
-are at the south end of the channel at ``W / 3``.
+free, and at two tracks a pin the bus did not fit (run r08). A bus pin
+keeps 0.3 um from the M7 strap pairs and stays out of the channels between
+partitions, where the power grid adds a strap pair of its own. The pins
+next to those straps could not be reached without a spacing violation
+(run r09), and the bus then spans about 66 to 72 um. The test pins are at
+the south end of the channel at ``W / 3``.
 
 Timing budgets
 --------------
@@ -663,7 +667,43 @@ The partition has M1 and M2 rails and pairs of M5 (vertical) and M6
 (horizontal) straps every 5.4 um; its M6 straps are its supply pins, and
 the macros join the grid on M4 and M5. The top repeats that pattern in the
 spine and adds M7 straps every 10.8 um over the whole die, joined to the
-partitions' M6 pins. The SoC feeds the top where its M8 straps cross our M7
+partitions' M6 pins. The spine's M6 straps are centred between the two rows
+of partitions, 1.16 um from either row's pin edge. At the partition's own
+phase one of them lay 0.1 um below the upper row's M5 pins, the M5 straps
+rose to meet it, and the router could not reach about 40 of those pins
+(run r09). The SoC feeds the top where its M8 straps cross our M7
 straps. The 3% static drop is shared: 1.0% inside a partition, measured
 from its pins, and 2.0% at the top, from the feed points to the partition
 pins. Each SRAM is taken as 1.5 mW.
+
+Revision B
+----------
+
+Revision B is built as an ECO on the routed base top, so that make still
+rebuilds the base from the frozen RTL and scripts (``make route-rev-b
+gds-rev-b``, scripts in ``eco/``). The partitions, the clock tree and every
+flop stay as they are. The steps are these:
+
+1. The ``rec_out`` pins move to the south edge centred at ``0.7 W``, on the
+   base's layer, pitch and order.
+2. Each ``rec_out`` port buffer becomes a BUFx12f in the spine straight
+   above its pin, so that the bus runs east along the spine and drops
+   across the lower partition on M7 (run r04). The stage-2 flops stay
+   where the base placed them (design review, DR-10), and the spine leg
+   from their drivers gets a BUFx6f every 90 um.
+3. These edits are routed globally on top of the base's own global routes.
+   Timing repair then runs with the revision B constraints
+   (``eco/pce_top_rev_b_func.sdc``), in two rounds, with the base's
+   margins (35 ps of setup, 10 ps of hold) and SLVT allowed for setup.
+   Only new, resized and moved cells are legalized; every other cell is
+   locked in place.
+4. Every net whose pins changed or moved loses its wires, and the detailed
+   router routes those nets among the base's unchanged wires. Fill,
+   extraction and the stage report follow, as in the base.
+
+``signoff/pce_top_rev_b.toml`` holds the base's limits with revision B's
+port budgets and a ``[frozen]`` table against the base's final database
+(clock tree, logic, outline and pin order). ``scripts/eco_check.py`` counts
+the touched instances (added, removed, resized and moved, the recording
+flops aside) against 6% of the base's cells and compares every clock cell,
+its place and every clock net's pins with the base.

@@ -99,11 +99,13 @@ FLAT_TOP_SPEF ?= $(TOP)/final.spef
 FLAT_BEAM_SPEF ?= $(BEAM)/final.spef
 FLAT_CORNERS ?= slow fast
 FLAT_MODES ?= func shift
-FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_FUNC_SDC ?= constraints/pce_top_func.sdc
+FLAT_SHIFT_SDC ?= constraints/pce_top_shift.sdc
+FLAT_DIR ?= $(CHECKS_DIR)/flat
 
 # A SPEF path may hold KIT, which each corner replaces with its kit corner (SS, FF), as sign-off names its own.
-FLAT_ENV = TOP_NETLIST=$(FLAT_DIR)/pce_top.v BEAM_NETLIST=$(FLAT_DIR)/pce_beam.v \
-  TOP_SPEF=$(subst KIT,$$kit,$(FLAT_TOP_SPEF)) BEAM_SPEF=$(subst KIT,$$kit,$(FLAT_BEAM_SPEF))
+FLAT_ENV = TOP_NETLIST=$(FLAT_DIR)/pce_top.v BEAM_NETLIST=$(FLAT_DIR)/pce_beam.v FLAT_FUNC_SDC=$(FLAT_FUNC_SDC) \
+  FLAT_SHIFT_SDC=$(FLAT_SHIFT_SDC) TOP_SPEF=$(subst KIT,$$kit,$(FLAT_TOP_SPEF)) BEAM_SPEF=$(subst KIT,$$kit,$(FLAT_BEAM_SPEF))
 FLAT_KIT = kit=$$(case $$corner in slow) echo SS;; fast) echo FF;; *) echo TT;; esac)
 
 flat-netlists:

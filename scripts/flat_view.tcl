@@ -6,7 +6,11 @@ set top_netlist $::env(TOP_NETLIST)
 set beam_netlist $::env(BEAM_NETLIST)
 set top_spef $::env(TOP_SPEF)
 set beam_spef $::env(BEAM_SPEF)
+# A revision's own constraints may stand in for a mode's (FLAT_FUNC_SDC, FLAT_SHIFT_SDC).
 set sdc constraints/pce_top_$mode.sdc
+if {[info exists ::env(FLAT_[string toupper $mode]_SDC)] && $::env(FLAT_[string toupper $mode]_SDC) ne ""} {
+  set sdc $::env(FLAT_[string toupper $mode]_SDC)
+}
 set label "$mode $corner"
 
 foreach path [list $top_netlist $beam_netlist $top_spef $beam_spef $sdc] {

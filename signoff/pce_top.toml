@@ -1,5 +1,7 @@
 include = "signoff/pce_top.limits.toml"
 design = "design.json"
+# The top reads six partitions flat in its layout checks, which take longer than the default time-outs allow.
+patience = 4
 
 [files]
 synth = "build/pce_top/synth.v"
