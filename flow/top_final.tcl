@@ -1,11 +1,16 @@
 source flow/openroad.tcl
 source flow/top_backend.tcl
 read_db $out/route.odb
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 read_top_corner_libs
 set_layer_parasitics
 
-# Every free site of the spine gets a filler of the main flavour.
-filler_placement [list FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L]
+# Every free site of the spine gets a filler; the placer picks the flavour of the neighbours' implant.
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 run_clean check_placement -verbose
 global_connect
 

@@ -30,10 +30,12 @@ exec klayout -zz -rd design_name=$design -rd in_def=$out/final.def -rd in_files=
   -rd out_file=$out/final.gds -rd tech_file=$out/final.lyt -rd layer_map= -r $::env(FLOW_HOME)/util/def2stream.py \
   >$out/gds_merge.log 2>@1
 
-# Every LEF must have been found and every cell but the SRAM must have its layout.
+# Every LEF must have been found and every cell but the SRAM must have its layout. The DEF's units against the
+# technology file's finer database unit give a warning too, and the reader scales them.
 set log [open $out/gds_merge.log]
 foreach line [split [read $log] \n] {
-  if {[regexp -nocase {warning|error} $line] && ![string match "*Matches GDS_ALLOW_EMPTY*" $line]} {
+  if {[regexp -nocase {warning|error} $line] && ![string match "*Matches GDS_ALLOW_EMPTY*" $line]
+      && ![string match "*DEF UNITS does not match reader DBU*" $line]} {
     error "GDS merge: $line"
   }
 }
