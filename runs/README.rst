@@ -112,3 +112,13 @@ parasitics and propagated clocks, and hold is read at the fast corner.
      - not run
      - 34,525
      - 167,176 (die)
+   * - r09
+     - ``pce_top``
+     - detailed route, final stage, sign-off without DRC (fixed pins and grid)
+     - +44.6
+     - 0
+     - -2.4 (FF)
+     - 0
+     - 6 (router)
+     - 33,537
+     - 167,176 (die)

@@ -10,14 +10,17 @@ one top, `pce_top`, holding six copies of one hardened partition,
 `pce_beam`, with sixteen 256x32 SRAMs each (96 in all), plus the 256-bit
 recording bus that crosses the block on its own 1.0 GHz clock.
 
-![pce_top placed: six partitions in two rows around the spine](runs/r05_top.png)
+![pce_top routed: six partitions in two rows around the spine](runs/r09_top.png)
 
 The design is **not signed off**. `pce_beam` signs off: routed, streamed
 to GDS and run through every sign-off check with `SIGNOFF PASS` (r07).
-`pce_top` is placed on the frozen outline, and its clock trees and global
-route are built on the routed partition's views (r08). It has no routed
-database and no sign-off run yet. The table says what has been measured so
-far.
+`pce_top` is routed and streamed to GDS on the routed partition's views
+(r09), but its router left six RECTONLY markers on two clock trunks, 11
+hold endpoints miss at FF by up to 2.4 ps and 31 pins exceed the slew
+limit, so its sign-off is open. The
+top's DRC was not run: on its 578 x 289 um die the deck's sampled windows
+take hours. Revision B's ECO has run to its global route only. The table
+says what has been measured so far.
 
 ## Targets and results
 
@@ -28,19 +31,21 @@ far.
 | clk_core, slow corner with OCV | 1.2 GHz, slack within 5% of the period (-42 ps) at placement | `pce_beam` -3.7 ps, `pce_top` -0.6 ps (ideal clocks) | r05 |
 | clk_core setup, routed `pce_beam`, SS | slack at least 0 | +20.5 ps (sign-off) | r07 |
 | hold, routed `pce_beam`, FF | slack at least 0 | +4.0 ps (sign-off) | r07 |
-| ingress budget | 375 ps in and out | +38.1 ps (`in_*` in), +151.0 ps (`in_ready`), at global route with the tree | r08 |
-| egress budget | 333 ps in and out | +49.0 ps (`out_ready`), +107.8 ps (outputs), at global route with the tree | r08 |
-| recording bus | 500 ps in and out | +245.6 ps in, +98.7 ps out, at global route with the tree | r08 |
+| clk_core setup, routed `pce_top`, SS | slack at least 0 | +44.6 ps (sign-off) | r09 |
+| hold, routed `pce_top`, FF | slack at least 0 | **-2.4 ps** at 11 endpoints (sign-off) | r09 |
+| ingress budget | 375 ps in and out | +68.1 ps (`in_*` in), +199.5 ps (`in_ready`), routed | r09 |
+| egress budget | 333 ps in and out | +84.4 ps (`out_ready`), +60.7 ps (outputs), routed | r09 |
+| recording bus | 500 ps in and out | +180.5 ps in, +90.1 ps out, routed | r09 |
 | partition ports | 180 ps in and out | +416.2 ps worst | r05 |
-| SLVT share | at most 28% | 0.25% routed `pce_beam` (125 cells, own check), 0.1% `pce_top` at global route (stage report) | r07, r08 |
+| SLVT share | at most 28% | 0.25% routed `pce_beam` (125 cells), 0.12% routed `pce_top` (39 cells), own check | r07, r09 |
 | scan shift through every chain | pattern through each chain | routed `pce_beam`: 4 chains pass; `pce_top` stitched: 10 chains pass (partitions as one flop a chain), partition chains and tails traced | r07, r08, own check |
 | partition starting utilization | 52% | 51.71% | r07 (floorplan check) |
 | plain top channels | at most 12 um | 5.65 um | r05 |
 | top outline | 2:1 | 578.2 x 289.1 um (frozen) | r05 |
 | revision B recording exit | spine route passes at a spine of 32 um at most | passes: no overflow at a 30 um spine (global route) | r04 |
-| static IR drop | 3% per rail (1% partition, 2% top) | `pce_beam` 0.90% VDD, 0.84% VSS (sign-off); top not measured yet | r07 |
-| routing layers | M1-M6 partition, M1-M7 top | `pce_beam` routed on M2-M6, DRC and LVS pass | r07 |
-| size | about 230,000 placed cells; 6 or 8 beams | 6 beams, about 338,000 placed cells (six routed partitions of 50,572 and the top's 34,525 at global route) | r07, r08 |
+| static IR drop | 3% per rail (1% partition, 2% top) | `pce_beam` 0.90% VDD, 0.84% VSS (sign-off); top not measured (sign-off's power check refuses the SRAM power limit at the top, see pending) | r07, r09 |
+| routing layers | M1-M6 partition, M1-M7 top | `pce_beam` routed on M2-M6, DRC and LVS pass; `pce_top` on M2-M7, LVS passes, 6 router markers, DRC not run | r07, r09 |
+| size | about 230,000 placed cells; 6 or 8 beams | 6 beams, 280,889 cells at all levels (sign-off's count; 50,572 a partition and 33,537 at the top in the stage reports) | r07, r09 |
 
 The r07 figures of `pce_beam` are sign-off's, on extracted parasitics with
 propagated clocks. The r08 figures of `pce_top` rest on the clock tree and
@@ -80,30 +85,32 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/`, `Makefile` | the Yosys and OpenROAD flow, one script a stage |
-| `scripts/` | the project's own checks (floorplan and scan targets) |
+| `scripts/` | the project's own checks (floorplan, scan, SLVT share, flat timing, the ECO's touched instances) |
+| `eco/` | revision B: its constraints and the ECO script on the routed base |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
 
-- `pce_top` has its clock trees and a clean global route on the routed
-  partition's views (r08). Its detailed route left 11,642 violations after
-  the first pass (46 minutes on six threads) and 3,376 at 80% of the
-  next one, where it was stopped, so the
-  top has no GDS and no sign-off run of its layout. Its layout-independent
-  checks pass: bench, coverage and mutants on the RTL, and rtl, equiv,
-  crossings, structure and gatesim on the globally routed database
-  (`signoff run ... --only`, r08). Flat timing, the top's IR drop and scan
-  shift on the routed top wait for the routed database.
-- The ingress and egress ports have +38 ps and +49 ps of setup slack at
-  global route, short of the 83 ps and 84 ps that revision B's budgets
-  take away; the early clock tap that the plan once had for them is not
-  built (plan, section Clocks, resets and scan).
-- Revision B (the recording bus's south exit at 0.7 W, ingress 458 ps,
-  egress 417 ps) as an ECO on the routed base; only its global route has
-  been tried (r04).
-- Flat timing across the hierarchy and clock arrival across levels are
-  written (`make check-flat-timing check-flat-clock`) but wait for both
-  routed levels.
+- `pce_top` (r09): the post-route hold fix (11 endpoints at FF, -2.4 ps at
+  worst), the 31 pins over the slew limit, input buffers on the ten
+  `scan_in` ports, and the six RECTONLY markers on the `clk_core` and
+  `clk_rec` trunks. Each is listed in `signoff/pending`. The top's DRC has
+  not run. Sign-off without DRC (r09) passed equiv, rtl, gatesim,
+  crossings, structure, placement, grid, macros, clocks, sdc, constrained,
+  exceptions, corners, parasitics, lvs and levels; bench, coverage and
+  mutants passed in a run of their own on the same RTL.
+- The top's power and IR checks stop on the locked SRAM power limit, which
+  names an SRAM that at the top lies only inside the partition (a `tool:`
+  row in `signoff/pending`). No check of our own stands in for the top's
+  IR drop yet.
+- Flat timing (`make check-flat-timing`) on the routed levels, with
+  sign-off's parasitics: setup +20.5 ps and hold +9.4 ps at SS in
+  functional mode, the partition's own paths; the fast corner and the
+  level clock check are in r09.
+- Revision B (the recording exit at 0.7 W, ingress 458 ps, egress 417 ps)
+  runs as an ECO on the routed base (`make route-rev-b gds-rev-b`, plan,
+  section Revision B). It has reached its global route only (r09); its
+  detailed route, GDS and sign-off are not run.
 - Mutants that survive the bench, each explained and listed in
   `tb/README.md`, with the bench's known weaknesses.
