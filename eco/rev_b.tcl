@@ -35,9 +35,14 @@ foreach net [$block getNets] {
   }
 }
 
-# Every edit is routed again incrementally, on the base's global routes. The structural edits are made in the
-# database before any parasitics exist, since the estimator refuses to repair after seeing nets change outside
-# its own commands (EST-0104).
+# Every edit is routed again incrementally, on the base's global routes and with the base's layers and
+# adjustments; without them the router's layer assignment stopped on the routed base (an index out of range in
+# assignEdge). The structural edits are made in the database before any parasitics exist, since the estimator
+# refuses to repair after seeing nets change outside its own commands (EST-0104).
+set_routing_layers -signal [join $global_route_layers -] -clock M4-M6
+set_global_routing_layer_adjustment [join $routing_layers -] $global_route_adjustment
+set_global_routing_layer_adjustment [lindex $routing_layers end] 0.10
+set_global_routing_layer_adjustment [lindex $global_route_layers end] 1.0
 global_route -start_incremental
 
 # Revision B's exit: rec_out_* on the south edge 40% of the width further east, on the base's layer and pitch.

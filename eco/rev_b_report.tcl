@@ -1,6 +1,7 @@
 source flow/openroad.tcl
 source flow/top_backend.tcl
 read_db $out/final.odb
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 read_top_corner_libs
 set_layer_parasitics
 

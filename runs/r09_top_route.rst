@@ -178,3 +178,33 @@ partition, ``u_beam[5]/cfg_count_q[7]_reg`` at -1.3 ps. The partition
 alone has +4.0 ps of hold at FF (r07), so a partition path loses about 5 ps
 when its clock comes from the top's tree, and the partition needs that much
 more hold margin.
+
+Revision B on the routed base
+-----------------------------
+
+``make eco-rev-b`` ran ``eco/rev_b.tcl`` on the base's final database
+three times. The first stopped in the global router's layer assignment
+(an index out of range in ``assignEdge``) when the incremental route of the
+edited nets ended: the session had not been given the base's routing
+layers and adjustments, which the same script on a database that had not
+been detail-routed had not needed. With them set, the edits (257 pins, 257
+port buffers as BUFx12f and 514 repeaters) routed clean, and the first
+repair round ended at global-route parasitics with
+
+.. code-block:: text
+
+   before repair: setup WNS -124.3 ps; in_* input -52.6, out_* input -21.8, out_* output -46.0,
+                  rec_* output -124.3 ps
+   after round 1: slow corner: setup WNS -28.5 ps, TNS -136.6 ps; hold WNS 15.5 ps
+                  fast corner: hold WNS 10.0 ps
+                  port setup slack: in_* input +5.2 ps, in_* output +80.7 ps, out_* input +39.1 ps,
+                    out_* output +61.3 ps, rec_* output -28.5 ps
+
+The second round's incremental route then ended with one overflowing
+M4 edge (GRT-0116), and the stage stopped without writing its database, in
+the second and third runs alike (the third gave the incremental route 30
+congestion iterations, which changed nothing). So revision B has no
+database from this run, no touched-instance count and no route. On the
+globally routed base (before this session's detailed route) the same
+script had ended clean with +6.4 ps of setup and 1,239 touched instances
+(3.6%), and its clock cells and nets compared equal with the base's.
