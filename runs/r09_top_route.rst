@@ -172,12 +172,17 @@ Own checks on the routed levels
    PASS flat_timing func slow: setup WNS 20.5 ps, hold WNS 9.4 ps, 6 partitions flat
    PASS flat_timing shift slow: hold WNS 6.7 ps
    FAIL flat_timing func fast: setup WNS 196.7 ps, hold WNS -1.7 ps TNS -11.8 ps
+   FAIL flat_timing shift fast: hold WNS -1.8 ps TNS -7.2 ps
+   PASS flat_clock func slow clk_core: 56988 registers over 7 levels, insertion 492.8 to 583.1 ps
+   PASS flat_clock func slow clk_core: partition means against the top's, worst +17.8 ps (u_beam[5])
+   PASS flat_clock func fast clk_core: partition means against the top's, worst +16.8 ps (u_beam[5])
 
 Flat timing at FF shows the top's own hold misses and one inside a
 partition, ``u_beam[5]/cfg_count_q[7]_reg`` at -1.3 ps. The partition
 alone has +4.0 ps of hold at FF (r07), so a partition path loses about 5 ps
 when its clock comes from the top's tree, and the partition needs that much
-more hold margin.
+more hold margin. Each partition copy's registers are clocked within 17.8
+ps of the top's own on average (limit 30 ps), ``u_beam[5]`` the latest.
 
 Revision B on the routed base
 -----------------------------

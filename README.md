@@ -19,7 +19,7 @@ to GDS and run through every sign-off check with `SIGNOFF PASS` (r07).
 hold endpoints miss at FF by up to 2.4 ps and 31 pins exceed the slew
 limit, so its sign-off is open. The
 top's DRC was not run: on its 578 x 289 um die the deck's sampled windows
-take hours. Revision B's ECO has run to its global route only. The table
+take hours. Revision B's ECO stops in its global route. The table
 says what has been measured so far.
 
 ## Targets and results
@@ -110,7 +110,10 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
   level clock check are in r09.
 - Revision B (the recording exit at 0.7 W, ingress 458 ps, egress 417 ps)
   runs as an ECO on the routed base (`make route-rev-b gds-rev-b`, plan,
-  section Revision B). It has reached its global route only (r09); its
-  detailed route, GDS and sign-off are not run.
+  section Revision B). On the routed base its first repair round left
+  -28.5 ps on `rec_out` and +5.2 ps on the ingress inputs at global-route
+  parasitics, and the second round's incremental route stopped on one M4
+  overflow, so it has no database yet (r09); its detailed route, GDS and
+  sign-off are not run.
 - Mutants that survive the bench, each explained and listed in
   `tb/README.md`, with the bench's known weaknesses.
