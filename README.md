@@ -105,9 +105,12 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
   row in `signoff/pending`). No check of our own stands in for the top's
   IR drop yet.
 - Flat timing (`make check-flat-timing`) on the routed levels, with
-  sign-off's parasitics: setup +20.5 ps and hold +9.4 ps at SS in
-  functional mode, the partition's own paths; the fast corner and the
-  level clock check are in r09.
+  sign-off's parasitics, passes at SS (setup +20.5 ps, hold +9.4 ps) and
+  fails hold at FF (-1.7 ps functional, -1.8 ps shift): the top's own
+  misses and one partition path at -1.3 ps, which has +4.0 ps in the
+  partition alone, so the partition needs about 5 ps more hold margin.
+  Each partition copy's registers are clocked within 17.8 ps of the top's
+  on average (`make check-flat-clock`, limit 30 ps).
 - Revision B (the recording exit at 0.7 W, ingress 458 ps, egress 417 ps)
   runs as an ECO on the routed base (`make route-rev-b gds-rev-b`, plan,
   section Revision B). On the routed base its first repair round left
