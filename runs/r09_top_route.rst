@@ -183,6 +183,9 @@ alone has +4.0 ps of hold at FF (r07), so a partition path loses about 5 ps
 when its clock comes from the top's tree, and the partition needs that much
 more hold margin. Each partition copy's registers are clocked within 17.8
 ps of the top's own on average (limit 30 ps), ``u_beam[5]`` the latest.
+This part of the flat clock check ran here for the first time; with its
+limit set to 10 ps (``FLAT_LEVEL_SKEW_LIMIT_PS=10``) it failed on the same
+figure, as it should.
 
 Revision B on the routed base
 -----------------------------
