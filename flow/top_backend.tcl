@@ -113,6 +113,30 @@ proc set_global_route_resources {} {
   }
 }
 
+# The partitions' abstracts hold M1 to M6 as obstruction, so a top wire on M7 over a partition can change layer
+# only outside it. In r11 the recording inputs filled the channel's own M5 and M7 tracks, and two of them, on
+# the last M7 tracks inside u_beam[0]'s east edge (0.04 and 0.11 um in), turned onto M6 there towards the
+# channel: their vias landed on the partition's M6 supply straps where these end at its edge, and the detailed
+# router kept both shorts from its 7th pass to its 30th. Ten M7 tracks inside each side edge of every partition
+# are therefore closed to the top's routing, so that the nearest M7 wire inside a partition lies 0.64 um from its
+# edge and runs on into the spine. Runs once a database: a routed one already holds the strips.
+proc block_partition_side_edges {} {
+  set block [ord::get_db_block]
+  set layer [[$block getDataBase] getTech]
+  set layer [$layer findLayer M7]
+  set width [expr {10 * [$layer getPitch]}]
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+      return
+    }
+  }
+  foreach box [partition_boxes] {
+    foreach {x0 x1} [list [$box xMin] [expr {[$box xMin] + $width}] [expr {[$box xMax] - $width}] [$box xMax]] {
+      odb::dbObstruction_create $block $layer $x0 [$box yMin] $x1 [$box yMax]
+    }
+  }
+}
+
 proc global_route_checked {args} {
   set_global_route_resources
   utl::teeStringBegin

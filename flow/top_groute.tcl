@@ -12,6 +12,8 @@ set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use [get_lib_cells -quiet $dont_use]
 set_dont_use $slvt_cells
 
+block_partition_side_edges
+
 # Global routing stops on overflow, leaving the congestion map in the report.
 pin_access
 set table [global_route_checked -congestion_iterations 30 -congestion_report_file $out/congestion.rpt]
