@@ -209,6 +209,7 @@ include scripts/checks.mk
 include flow/top_backend.mk
 include flow/backend.mk
 include eco/rev_b.mk
+include flow/views.mk
 
 # Every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks on the
 # final databases. It carries on past a failure, so that every miss is measured, and fails at the end. The
@@ -217,8 +218,13 @@ include eco/rev_b.mk
 FINAL_CHECKS := SLVT_FILES="$(BEAM)/final.odb $(TOP)/final.odb" SCAN_BEAM_DB=$(BEAM)/final.odb SCAN_TOP_DB=$(TOP)/final.odb \
   FLAT_TOP_SPEF=build/signoff/pce_top/parasitics/KIT.spef FLAT_BEAM_SPEF=build/signoff/pce_beam/parasitics/KIT.spef
 
-# a command, timed into build/times/NAME.time
-timed = start=$$SECONDS; $(2); code=$$?; mkdir -p build/times; echo "$(1) $$((SECONDS - start)) s" >build/times/$(1).time; \
+# Revision B's flat timing, flat clock and scan shift, on its own layout, parasitics and functional SDC
+REV_B_CHECKS := CHECKS_DIR=build/checks/rev_b FLAT_TOP_DB=$(REV_B)/final.odb SCAN_TOP_DB=$(REV_B)/final.odb \
+  FLAT_TOP_SPEF=build/signoff/pce_top_rev_b/parasitics/KIT.spef FLAT_BEAM_SPEF=build/signoff/pce_beam/parasitics/KIT.spef \
+  FLAT_FUNC_SDC=eco/pce_top_rev_b_func.sdc
+
+# a command, timed into build/times/NAME.time; a failure is recorded, and the recipe goes on to the next step
+timed = start=$$SECONDS; code=0; $(2) || code=$$?; mkdir -p build/times; echo "$(1) $$((SECONDS - start)) s" >build/times/$(1).time; \
   test $$code -eq 0
 
 signoff-base:
@@ -230,6 +236,7 @@ signoff-base:
 	wait $$beam || status=1; tail -3 build/times/pce_beam_signoff.log; \
 	$(call timed,pce_top_signoff,signoff run signoff/pce_top.toml -j 14) || status=1; \
 	$(call timed,base_checks,$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS)) || status=1; \
+	$(call timed,base_views,$(MAKE) --no-print-directory views-beam views-top) || status=1; \
 	$(MAKE) --no-print-directory stage-times; \
 	exit $$status
 
@@ -238,11 +245,14 @@ signoff:
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(call timed,rev_b_flow,$(MAKE) --no-print-directory route-rev-b gds-rev-b) || status=1; \
 	$(call timed,rev_b_signoff,signoff run signoff/pce_top_rev_b.toml -j 6) || status=1; \
-	$(MAKE) --no-print-directory -k check-eco check-eco-fails $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k check-eco check-eco-fails || status=1; \
+	$(call timed,rev_b_checks,$(MAKE) --no-print-directory -k check-flat-timing check-flat-clock check-scan-top \
+	  $(REV_B_CHECKS)) || status=1; \
+	$(call timed,rev_b_views,$(MAKE) --no-print-directory views-rev-b) || status=1; \
 	$(MAKE) --no-print-directory stage-times; \
 	exit $$status
 
 # wall time of every stage that ran, from the stages' own records
 stage-times:
-	@for file in $(BEAM)/*.time $(TOP)/*.time build/pce_top_rev_b/*.time build/times/*.time; do \
+	@for file in $(BEAM)/*.time $(TOP)/*.time build/pce_top_rev_b/*.time build/views/*/*.time build/times/*.time; do \
 	  test -f $$file && printf '%-22s %s\n' "$$(basename $$(dirname $$file))" "$$(cat $$file)"; done; true

@@ -713,8 +713,10 @@ phase one of them lay 0.1 um below the upper row's M5 pins, the M5 straps
 rose to meet it, and the router could not reach about 40 of those pins
 (run r09). The SoC feeds the top where its M8 straps cross our M7
 straps of the same net. We take the SoC's M8 as a VDD and a VSS strap every
-21.6 um, the VSS straps 10.8 um above the VDD ones, which gives 689 VDD and
-702 VSS feed points on our 53 and 54 M7 straps. Sign-off's ir check takes
+10.8 um, the VSS straps 5.4 um above the VDD ones, which gives 1,431 VDD and
+1,404 VSS feed points on our 53 and 54 M7 straps. With a strap of each net
+every 21.6 um the top's drop was 2.30% on VDD and 2.47% on VSS, over its
+2.0% share; at 10.8 um it is 1.78% and 1.85% (run r11). Sign-off's ir check takes
 them as its power sources; ``make feed-points`` writes them from the top's
 grid. The 3% static drop is shared: 1.0% inside a partition, measured
 from its pins, and 2.0% at the top, from the feed points to the partition

@@ -1,0 +1,320 @@
+Albatross-PCE integration notes
+===============================
+
+``pce_top`` is a hard block of 578.232 x 289.116 um in ASAP7. It holds six
+copies of the hardened partition ``pce_beam`` (186.300 x 125.550 um, with
+sixteen ``fakeram7_256x32`` SRAMs each) in two rows around a 30 um
+horizontal spine, and the top's cells all stand in that spine. The
+partitions use M1 to M6 and the top M1 to M7, so the chip can route M8 and
+above over the block. Two revisions are built from the same RTL. Revision B
+moves the south exit of the recording bus from 0.3 W to 0.7 W and tightens
+the ingress and egress budgets. Its other pins, its clock trees and its
+partitions are the base's.
+
+Neither revision is signed off yet. The partition gives ``SIGNOFF PASS``
+(run r07). The base top gives ``SIGNOFF FAIL`` on two router shorts, with
++46.5 ps of setup at SS and +4.1 ps of hold at FF (run r11). Revision B has
+not been built on r11's base (section Known weaknesses).
+
+Hand-off views
+--------------
+
+``make views`` builds the views in ``build/views/pce_beam``,
+``build/views/pce_top`` and ``build/views/pce_top_rev_b`` through the
+targets ``views-beam``, ``views-top`` and ``views-rev-b`` of
+``flow/views.mk``. ``make signoff-base`` ends with the first two and
+``make signoff`` adds the third. Each target first builds whatever layout
+it lacks. In the table, NAME is the folder's name.
+
+=====================  =================================================  ===============================
+file                   content                                            made by
+=====================  =================================================  ===============================
+``NAME.gds``           layout, the top's with the partitions merged in,   ``route-beam``, ``gds-top``,
+                       and each SRAM an empty cell with its pins (the     ``gds-rev-b``
+                       kit has no SRAM layout)
+``NAME.lef``           abstract with the pins as placed and every layer   the slow corner's Liberty session
+                       that the block uses obstructed
+``NAME_CORNER.lib``    timing models, CORNER ``slow`` (SS), ``typical``   ``flow/abstract.tcl`` in
+                       (TT) or ``fast`` (FF), one OpenROAD session a      ``route-beam``,
+                       corner                                             ``flow/top_views.tcl`` in
+                                                                          ``views-top``, ``views-rev-b``
+``NAME.v``             Verilog netlist of the final layout                ``views-beam``, the top's final
+                                                                          stage
+``NAME.spef``          parasitics of the final layout, from the flow's    the partition's ECO stage, the
+                       own extraction                                     top's final stage
+``NAME_MODE.sdc``      constraints, MODE ``func`` or ``shift``, with the  ``flow/sdc_view.tcl`` in the
+                       port budgets resolved on the final layout, where   views target
+                       revision B's shift SDC is the base's
+=====================  =================================================  ===============================
+
+Each Liberty model comes from a session of its own, because with several
+corners loaded every model took the slow corner's clock-to-output, which
+hides hold misses. The session reads the functional SDC at the budgets as
+signed off and propagates the clocks through the routed trees on the final
+SPEF. It leaves ``set_driving_cell`` out, since ``write_timing_model``
+would count the clock port's driver into every arc, and the chip applies
+its own drivers. The kit has one set of extraction rules, so one SPEF
+serves every corner. The top's SPEF holds the top's own nets, and a flat
+analysis adds the partition's SPEF for each of ``u_beam[0]`` to
+``u_beam[5]``.
+
+Pins and budgets
+----------------
+
+Ingress sits on the west edge and egress on the east edge, both on M4
+within the spine (y 129.55 to 159.55 um). From south to north they run
+``in_valid``, ``in_type``, ``in_beam``, ``in_data`` and ``in_ready``, and
+``out_valid``, ``out_type``, ``out_beam``, ``out_last``, ``out_data`` and
+``out_ready``. The recording bus crosses the block from north to south on
+M7, valid bit first from the west. It takes four M7 tracks (0.256 um) a
+pin, which makes each side about 66 um wide, and no pin lies within 0.3 um
+of an M7 strap or inside a channel. The clocks and resets enter on the
+north edge and the test pins sit on the south edge, all on M5 over the west
+channel between partitions (x 190.3 to 196.0 um, about W / 3), west to east
+in the order listed. Positions are those of the r11 layout, from the
+south-west corner. The budgets are maximum delays in ps, and the last
+column gives r11's flat timing on the final layout against the base budgets
+(setup at SS, hold at FF, in ps).
+
+=================  =======  =================  ====  =====  ===============  ==============================
+interface          edge     position (um)      base  rev B  r11 slack        ports
+=================  =======  =================  ====  =====  ===============  ==============================
+ingress in         west     y 131.5 to 157.2   375   458    +109.7 / +7.8    ``in_valid``, ``in_type[1:0]``,
+                                                                             ``in_beam[2:0]``, ``in_data[63:0]``
+ingress out        west     y 157.5            375   458    +184.3 / +96.5   ``in_ready``
+egress in          east     y 157.5            333   417    +119.6 / +16.3   ``out_ready``
+egress out         east     y 131.5 to 157.2   333   417    +196.7 / +50.3   ``out_valid``, ``out_type[1:0]``,
+                                                                             ``out_beam[2:0]``, ``out_last``,
+                                                                             ``out_data[63:0]``
+recording in       north    x 140.6 to 206.4   500   500    +220.7 / +4.2    ``rec_in_valid``,
+                                                                             ``rec_in_data[255:0]``
+recording out      south    x 140.6 to 206.4   500   500    +126.2 / +75.3   ``rec_out_valid``,
+                            (0.3 W), rev B                                   ``rec_out_data[255:0]``
+                            centred at 404.8
+                            (0.7 W)
+clocks, resets     north    x 192.3 to 195.0                                 ``clk_rec``, ``rst_rec_n``,
+                                                                             ``rst_core_n``, ``clk_core``
+test               south    x 192.3 to 195.0   375   375                     ``scan_en``, ``test_mode``,
+                                                                             ``scan_in[9:0]``, ``scan_out[9:0]``
+=================  =======  =================  ====  =====  ===============  ==============================
+
+Ingress and egress count against ``clk_core`` and the recording bus
+against ``clk_rec``. The scan ports count against ``clk_core``, except
+those of chains 8 and 9, which count against ``clk_rec``. Every minimum
+delay is 0, so hold is checked against data that changes at the clock
+edge. Both modes drive every input with a ``BUFx4_ASAP7_75t_L`` and load
+every output with 8 fF, as sign-off's port check does. With that load the
+worst output slew at SS is 300.3 ps (``rec_out_data[93]``) against the
+kit's 320 ps, and none of the 339 outputs is over (r11). Every recording
+output has a BUFx12f port buffer.
+
+The budgets count from the mean clock arrival at the top's registers, not
+from the clock pin. Each port delay names the register nearest that mean
+with ``-reference_pin``, as found by ``at_mean_arrival``, a helper of the
+sign-off installation that both SDCs source from ``/opt/signoff/sdc.tcl``.
+The chip's clock must therefore reach the registers at the far end of each
+interface in step with the top's register mean (section Clocks). Revision
+B's functional SDC reads the base's and overrides the four ingress and
+egress delays.
+
+Clocks
+------
+
+``clk_core`` runs at 1.2 GHz (833.3 ps) and ``clk_rec`` at 1.0 GHz, and
+the two are asynchronous. ``clk_rec`` clocks only the two recording stages
+and their reset synchronizer, and no data path joins the clocks. The SDC
+sets no clock group on purpose, so that such a path would be timed and seen
+if it ever appeared. Setup uncertainty is 25 ps and hold uncertainty 8 ps.
+In scan shift both clocks run at 100 MHz (10 ns).
+
+Both clock pins drive about 130 um of wire down the west channel, where no
+cell can stand, to their first buffer in the spine, and those two nets have
+double spacing. ``clk_core`` has one tree for the top's registers, with
+each clock gate's input one level up that tree and delay cells in front of
+the earlier groups of registers. Each partition has a branch of its own
+with a repeater every 50 um, and its clock pin is aimed at the top
+registers' mean less the partition's own insertion, so the partition's
+registers are clocked with the top's. ``clk_rec`` has a separate tree. The
+plan, section Clocks, resets and scan, gives the details.
+
+=========  ==========================================================  ==========================  ====
+clock      point                                                       figure at SS                run
+=========  ==========================================================  ==========================  ====
+clk_core   top registers, from the pin, final stage                    471.1 to 555.6 ps, mean     r10
+                                                                       496.9 ps
+clk_core   the 154 port registers against that mean                    worst 15.5 ps early         r10
+clk_core   partition clock pins, late arrival                          315.5 to 337.5 ps           r10
+clk_core   partition registers, from the partition's clock pin         182 to 223 ps, mean 203 ps  r07
+clk_core   each partition's registers against the top's, on average    within 19.0 ps (limit 30)   r11
+clk_core   clock skew and port skew, sign-off                          65.4 ps and 28.2 ps         r11
+clk_rec    recording registers, clock-tree stage                       190.1 to 196.5 ps, mean     r08
+                                                                       193.3 ps
+=========  ==========================================================  ==========================  ====
+
+No record after r10 gives the top's insertion, and r11 rebuilt the top from
+placement. These figures are a guide, and the Liberty models carry the
+insertion of the delivered layout.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each goes through
+a three-stage synchronizer in its own domain and is then distributed as a
+synchronous reset, so its clock must run during the minimum low time. The
+logic enters reset three cycles after the port falls and leaves it three
+cycles after the port rises, and the partitions follow six ``clk_core``
+cycles later (the interface specification, section Reset).
+
+==============  ======================  ==========================================================
+reset           minimum low time        effect
+==============  ======================  ==========================================================
+``rst_core_n``  32 ``clk_core`` cycles  It clears every ``clk_core`` register. ``in_ready`` and
+                                        ``out_valid`` are low from the fourth cycle after the fall
+                                        to the third after the rise, and ``in_ready`` is high
+                                        within 8 cycles of the rise.
+``rst_rec_n``   8 ``clk_rec`` cycles    It clears the two recording stages. ``rec_out_valid`` is
+                                        low from the fourth ``clk_rec`` cycle after the fall.
+==============  ======================  ==========================================================
+
+Either reset may be applied alone, and neither touches the other domain.
+The SDC bounds each reset pin to one period of its clock (833.3 ps and
+1,000 ps, 10 ns in shift) without clock latency, and checks no hold on it.
+In test mode each reset port bypasses its synchronizer and drives the reset
+net directly, so the tester controls the reset during capture.
+
+Supply
+------
+
+The top's supply pins are its M7 straps, a VDD and a VSS strap every
+10.8 um across the whole die (53 VDD and 54 VSS straps). We take the SoC's
+M8 as a VDD and a VSS strap every 10.8 um, VDD at y = 5.4 + 10.8k um and
+VSS at y = 10.8k um, and the SoC feeds the top wherever an M8 strap crosses
+an M7 strap of the same net. That gives 1,431 VDD and 1,404 VSS feed
+points. ``make feed-points`` writes them from the top's power grid into
+``signoff/pce_top_feed.toml``, which sign-off's ir check takes as its
+sources. A chip grid of another pitch or phase needs new feed points (the
+pitch and offsets stand at the head of ``scripts/feed_points.tcl``) and a
+new IR run. The plan, section Power grid, describes the top's grid.
+
+The 3% static drop per rail is shared between the levels. The partition
+may take 1.0%, measured from its pins, and the top 2.0%, from the feed
+points to the partition pins.
+
+====  ===============  =========  =====  =====
+rail  partition (r07)  top (r11)  sum    limit
+====  ===============  =========  =====  =====
+VDD   0.90%            1.78%      2.68%  3%
+VSS   0.84%            1.85%      2.69%  3%
+====  ===============  =========  =====  =====
+
+Sign-off's power at the typical corner with the ``workload`` activity of
+the testbench is 96.4 mW for the partition (r07) and 589.1 mW for the top
+(r11), in which each partition counts with its own 96.4 mW (578.4 mW for
+all six). Each SRAM is taken as 1.5 mW.
+
+Scan and test mode
+------------------
+
+Every flop is a scan flop except the first stage of each reset
+synchronizer. In functional mode ``scan_en`` and ``test_mode`` must both be
+0. ``scan_en`` at 1 shifts the chains, and ``test_mode`` at 1 holds every
+clock gate open and takes each reset around its synchronizer. No chain
+changes clock, so none has a lockup latch. Chain ``k`` runs from
+``scan_in[k]`` to ``scan_out[k]``. Each scan flop passes its inverted
+output to the next, so a chain of odd length inverts its data.
+
+=======  ==========  ==================================================  ======================
+chain    clock       content                                             flops
+=======  ==========  ==================================================  ======================
+0 to 5   clk_core    the four chains of ``u_beam[k]`` in turn (2,044,    8,175 + 8 (r07, r11)
+                     2,044, 2,044 and 2,043 flops), then eight top
+                     flops nearest the test pins
+6, 7     clk_core    the rest of the top's ``clk_core`` flops, in        3,897 and 3,896 (r11)
+                     clock-tree order
+8, 9     clk_rec     the recording stages and the scan stages of their   258 each (r11)
+                     synchronizer
+=======  ==========  ==================================================  ======================
+
+The shift simulation passes through the partition's four chains (r07) and
+the top's ten, with the partitions' chains and tails traced (r11).
+
+Estimates
+---------
+
+``fakeram7_256x32`` has a typical Liberty view only. The flow uses it at
+every corner with 10% on-chip variation on its cells, against 5% on the
+other cells and nets (the plan, section Timing budgets). These figures rest
+on it and are estimates:
+
+- the partition's setup of +20.5 ps at SS and hold of +4.0 ps at FF (r07)
+- flat timing of the whole design, whose worst setup path lies in a
+  partition (+20.5 ps at SS, r11)
+- the power of both levels and the IR drops above, because each SRAM is
+  taken as 1.5 mW rather than read from a model (r07, r11)
+
+The partition's ports are registered on both sides, so the port figures of
+both levels pass through no SRAM. The SRAM also has no layout, so DRC and
+LVS treat it as a black box, and the chip must merge the real macro.
+
+Known weaknesses
+----------------
+
+- The top is not signed off. In r11 the detailed router left two shorts at
+  ``u_beam[0]``'s supply pins on the west channel's edge
+  (``rec_in_data[94]`` to VSS on M6, ``rec_in_data[145]`` to VDD on V6),
+  so ``routing`` is open and ``lvs`` fails. No layout without them exists
+  yet.
+- Revision B has no routed database. It ran on r10's base up to global
+  route only (1,457 touched instances, 4.3% of the base, +6.5 ps of setup)
+  and has not run on r11's base, so ``views-rev-b`` has nothing to copy
+  until ``make signoff`` gets through the ECO.
+- The thinnest ingress path keeps +109.7 ps in the base (r11), which leaves
+  about 27 ps once revision B takes its 83 ps.
+- The port registers have no clock tap of their own. Each port path
+  carries 5% of both insertions, about 80 ps of setup at SS (the plan,
+  section Clocks, resets and scan).
+- The partition keeps only 4.0 ps of hold at FF (r07), and flat timing read
+  up to 8 ps less hold at a partition input than the top with the
+  partition's view (r09).
+- ``make signoff`` has never run from a fresh clone, and no record shows
+  the views targets run.
+- The flow's SDCs need the sign-off installation's ``/opt/signoff/sdc.tcl``,
+  and revision B's functional SDC sources ``constraints/pce_top_func.sdc``
+  by its repository path. The SDCs in the views stand alone: each is
+  written by ``write_sdc`` after the flow's SDC was read on the final
+  layout, so every budget is a number with its ``-reference_pin``.
+- The scan swap and the stage reports are repeated between the partition's
+  and the top's scripts.
+- The testbench never drives the ignored-sweep count to saturation, and it
+  checks the clock gates only through their effect at the ports. A few
+  mutants survive it, and the top-level testbench notes give the reason
+  for each.
+
+Rebuilding
+----------
+
+Every stage is stamped with the hashes of its inputs, so a target reruns
+only the stages whose inputs changed. ``make signoff-base`` routes the
+partition, runs its sign-off beside the top's back end (``route-top
+gds-top``), then runs the top's sign-off, the project's own checks and
+``views-beam views-top``. ``make signoff`` runs all of that, then ``make
+route-rev-b gds-rev-b`` on the base's final database, revision B's
+sign-off, the ECO checks, revision B's flat timing, flat clock and scan
+checks, and ``views-rev-b``. ``make views`` builds the views and whatever
+they lack, and ``make stage-times`` lists the wall time of every stage that
+ran.
+
+========================================================  =======================  ========
+stage                                                     wall time                run
+========================================================  =======================  ========
+partition flow, synthesis to views                        about 90 minutes         r07
+partition clock tree, global route, detailed route, ECO   252, 623, 3,568, 112 s   r07
+partition GDS, and each Liberty view                      22 s, about 80 s         r06
+partition sign-off, six jobs                              30 minutes               r07
+top back end, with the partition's sign-off beside it     about 2 h 20 minutes     r11
+of which the top's detailed route, twelve threads         100 minutes              r11
+top sign-off, twelve jobs (drc 64 minutes of it)          66 minutes               r11
+``make signoff-base`` in all, from the stages' own times  about 5 hours            r07, r11
+========================================================  =======================  ========
+
+No record gives the time of revision B's stages or of the top's views.
