@@ -31,11 +31,13 @@ exec klayout -zz -rd design_name=$design -rd in_def=$out/final.def -rd in_files=
   >$out/gds_merge.log 2>@1
 
 # Every LEF must have been found and every cell but the SRAM must have its layout. The DEF's units against the
-# technology file's finer database unit give a warning too, and the reader scales them.
+# technology file's finer database unit give a warning too, and the reader scales them. The routing blockages
+# along the partitions' edges (purpose BLK) have no GDS layer and are rightly left out.
 set log [open $out/gds_merge.log]
 foreach line [split [read $log] \n] {
   if {[regexp -nocase {warning|error} $line] && ![string match "*Matches GDS_ALLOW_EMPTY*" $line]
-      && ![string match "*DEF UNITS does not match reader DBU*" $line]} {
+      && ![string match "*DEF UNITS does not match reader DBU*" $line]
+      && ![string match "*No mapping for layer 'M7', purpose 'BLK'*" $line]} {
     error "GDS merge: $line"
   }
 }
