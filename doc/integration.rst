@@ -11,10 +11,10 @@ moves the south exit of the recording bus from 0.3 W to 0.7 W and tightens
 the ingress and egress budgets. Its other pins, its clock trees and its
 partitions are the base's.
 
-Neither revision is signed off yet. The partition gives ``SIGNOFF PASS``
-(run r07). The base top gives ``SIGNOFF FAIL`` on two router shorts, with
-+46.5 ps of setup at SS and +4.1 ps of hold at FF (run r11). Revision B has
-not been built on r11's base (section Known weaknesses).
+The base gives ``SIGNOFF PASS`` at both levels from one clean rebuild (run
+r12), with +37.8 ps of setup at SS and +4.0 ps of hold at FF at the top.
+Two recording outputs miss the kit's 320 ps slew at their pins (section
+Known weaknesses). Revision B is not signed off.
 
 Hand-off views
 --------------
@@ -71,24 +71,24 @@ pin, which makes each side about 66 um wide, and no pin lies within 0.3 um
 of an M7 strap or inside a channel. The clocks and resets enter on the
 north edge and the test pins sit on the south edge, all on M5 over the west
 channel between partitions (x 190.3 to 196.0 um, about W / 3), west to east
-in the order listed. Positions are those of the r11 layout, from the
+in the order listed. Positions are those of the r11 and r12 layouts, from the
 south-west corner. The budgets are maximum delays in ps, and the last
-column gives r11's flat timing on the final layout against the base budgets
+column gives r12's flat timing on the final layout against the base budgets
 (setup at SS, hold at FF, in ps).
 
 =================  =======  =================  ====  =====  ===============  ==============================
-interface          edge     position (um)      base  rev B  r11 slack        ports
+interface          edge     position (um)      base  rev B  r12 slack        ports
 =================  =======  =================  ====  =====  ===============  ==============================
-ingress in         west     y 131.5 to 157.2   375   458    +109.7 / +7.8    ``in_valid``, ``in_type[1:0]``,
+ingress in         west     y 131.5 to 157.2   375   458    +110.5 / +7.7    ``in_valid``, ``in_type[1:0]``,
                                                                              ``in_beam[2:0]``, ``in_data[63:0]``
-ingress out        west     y 157.5            375   458    +184.3 / +96.5   ``in_ready``
-egress in          east     y 157.5            333   417    +119.6 / +16.3   ``out_ready``
-egress out         east     y 131.5 to 157.2   333   417    +196.7 / +50.3   ``out_valid``, ``out_type[1:0]``,
+ingress out        west     y 157.5            375   458    +181.9 / +97.5   ``in_ready``
+egress in          east     y 157.5            333   417    +113.0 / +20.8   ``out_ready``
+egress out         east     y 131.5 to 157.2   333   417    +201.6 / +48.7   ``out_valid``, ``out_type[1:0]``,
                                                                              ``out_beam[2:0]``, ``out_last``,
                                                                              ``out_data[63:0]``
-recording in       north    x 140.6 to 206.4   500   500    +220.7 / +4.2    ``rec_in_valid``,
+recording in       north    x 140.6 to 206.4   500   500    +220.9 / +4.0    ``rec_in_valid``,
                                                                              ``rec_in_data[255:0]``
-recording out      south    x 140.6 to 206.4   500   500    +126.2 / +75.3   ``rec_out_valid``,
+recording out      south    x 140.6 to 206.4   500   500    +156.9 / +72.0   ``rec_out_valid``,
                             (0.3 W), rev B                                   ``rec_out_data[255:0]``
                             centred at 404.8
                             (0.7 W)
@@ -104,8 +104,9 @@ those of chains 8 and 9, which count against ``clk_rec``. Every minimum
 delay is 0, so hold is checked against data that changes at the clock
 edge. Both modes drive every input with a ``BUFx4_ASAP7_75t_L`` and load
 every output with 8 fF, as sign-off's port check does. With that load the
-worst output slew at SS is 300.3 ps (``rec_out_data[93]``) against the
-kit's 320 ps, and none of the 339 outputs is over (r11). Every recording
+worst output slew at SS is 365.5 ps (``rec_out_data[89]``) against the
+kit's 320 ps, and 2 of the 339 outputs are over (r12, section Known
+weaknesses). Every recording
 output has a BUFx12f port buffer.
 
 The budgets count from the mean clock arrival at the top's registers, not
@@ -140,20 +141,19 @@ plan, section Clocks, resets and scan, gives the details.
 =========  ==========================================================  ==========================  ====
 clock      point                                                       figure at SS                run
 =========  ==========================================================  ==========================  ====
-clk_core   top registers, from the pin, final stage                    471.1 to 555.6 ps, mean     r10
-                                                                       496.9 ps
-clk_core   the 154 port registers against that mean                    worst 15.5 ps early         r10
-clk_core   partition clock pins, late arrival                          315.5 to 337.5 ps           r10
+clk_core   top registers, from the pin, final stage                    467.0 to 534.3 ps, mean     r12
+                                                                       502.1 ps
+clk_core   the 154 port registers against that mean                    worst 21.5 ps early         r12
+clk_core   partition clock pins, late arrival                          324.6 to 347.0 ps           r12
 clk_core   partition registers, from the partition's clock pin         182 to 223 ps, mean 203 ps  r07
 clk_core   each partition's registers against the top's, on average    within 19.0 ps (limit 30)   r11
-clk_core   clock skew and port skew, sign-off                          65.4 ps and 28.2 ps         r11
-clk_rec    recording registers, clock-tree stage                       190.1 to 196.5 ps, mean     r08
-                                                                       193.3 ps
+clk_core   clock skew and port skew, sign-off                          67.3 ps and 29.5 ps         r12
+clk_rec    recording registers, final stage                            192.2 to 205.6 ps, mean     r12
+                                                                       199.3 ps
 =========  ==========================================================  ==========================  ====
 
-No record after r10 gives the top's insertion, and r11 rebuilt the top from
-placement. These figures are a guide, and the Liberty models carry the
-insertion of the delivered layout.
+The figures are the flow's own extraction at the final stage. The Liberty
+models carry the insertion of the delivered layout.
 
 Resets
 ------
@@ -201,7 +201,7 @@ may take 1.0%, measured from its pins, and the top 2.0%, from the feed
 points to the partition pins.
 
 ====  ===============  =========  =====  =====
-rail  partition (r07)  top (r11)  sum    limit
+rail  partition (r07)  top (r12)  sum    limit
 ====  ===============  =========  =====  =====
 VDD   0.90%            1.78%      2.68%  3%
 VSS   0.84%            1.85%      2.69%  3%
@@ -209,7 +209,7 @@ VSS   0.84%            1.85%      2.69%  3%
 
 Sign-off's power at the typical corner with the ``workload`` activity of
 the testbench is 96.4 mW for the partition (r07) and 589.1 mW for the top
-(r11), in which each partition counts with its own 96.4 mW (578.4 mW for
+(r12), in which each partition counts with its own 96.4 mW (578.4 mW for
 all six). Each SRAM is taken as 1.5 mW.
 
 Scan and test mode
@@ -259,16 +259,16 @@ LVS treat it as a black box, and the chip must merge the real macro.
 Known weaknesses
 ----------------
 
-- The top is not signed off. In r11 the detailed router left two shorts at
-  ``u_beam[0]``'s supply pins on the west channel's edge
-  (``rec_in_data[94]`` to VSS on M6, ``rec_in_data[145]`` to VDD on V6),
-  so ``routing`` is open and ``lvs`` fails. No layout without them exists
-  yet.
-- Revision B has no routed database. It ran on r10's base up to global
-  route only (1,457 touched instances, 4.3% of the base, +6.5 ps of setup)
-  and has not run on r11's base, so ``views-rev-b`` has nothing to copy
-  until ``make signoff`` gets through the ECO.
-- The thinnest ingress path keeps +109.7 ps in the base (r11), which leaves
+- Two recording outputs miss the kit's 320 ps slew at SS with 8 fF:
+  ``rec_out_data[89]`` (365.5 ps) and ``rec_out_data[147]`` (321.2 ps),
+  since they run down the lower west channel on M5 (r12). A chip load
+  under 8 fF or a receiver that accepts that slew is needed until the top
+  is routed again.
+- Revision B has no routed database yet. Its ECO stage on r12's base
+  touched 1,122 instances (4.2% of the base) with +35.1 ps on the
+  ``in_*`` inputs at global route, and its detailed route was stopped
+  in its third pass (676 markers after the second).
+- The thinnest ingress path keeps +110.5 ps in the base (r12), which leaves
   about 27 ps once revision B takes its 83 ps.
 - The port registers have no clock tap of their own. Each port path
   carries 5% of both insertions, about 80 ps of setup at SS (the plan,
@@ -276,8 +276,8 @@ Known weaknesses
 - The partition keeps only 4.0 ps of hold at FF (r07), and flat timing read
   up to 8 ps less hold at a partition input than the top with the
   partition's view (r09).
-- ``make signoff`` has never run from a fresh clone, and no record shows
-  the views targets run.
+- ``make signoff-base`` has run from a fresh clone (r12); the full ``make
+  signoff`` with revision B has not.
 - The flow's SDCs need the sign-off installation's ``/opt/signoff/sdc.tcl``,
   and revision B's functional SDC sources ``constraints/pce_top_func.sdc``
   by its repository path. The SDCs in the views stand alone: each is
@@ -304,17 +304,17 @@ checks, and ``views-rev-b``. ``make views`` builds the views and whatever
 they lack, and ``make stage-times`` lists the wall time of every stage that
 ran.
 
-========================================================  =======================  ========
-stage                                                     wall time                run
-========================================================  =======================  ========
-partition flow, synthesis to views                        about 90 minutes         r07
-partition clock tree, global route, detailed route, ECO   252, 623, 3,568, 112 s   r07
-partition GDS, and each Liberty view                      22 s, about 80 s         r06
-partition sign-off, six jobs                              30 minutes               r07
-top back end, with the partition's sign-off beside it     about 2 h 20 minutes     r11
-of which the top's detailed route, twelve threads         100 minutes              r11
-top sign-off, twelve jobs (drc 64 minutes of it)          66 minutes               r11
-``make signoff-base`` in all, from the stages' own times  about 5 hours            r07, r11
-========================================================  =======================  ========
+=========================================================  ==================  ====
+stage                                                      wall time           run
+=========================================================  ==================  ====
+partition flow, synthesis to views (machine shared)        112 minutes         r12
+of which the partition's detailed route, eight threads     76 minutes          r12
+partition sign-off, three jobs, beside the top's flow      66 minutes          r12
+top flow, synthesis to GDS                                 134 minutes         r12
+of which the top's detailed route, twelve threads          99 minutes          r12
+top sign-off, fourteen jobs, drc the last check to end     62 minutes          r12
+each Liberty view of the top, each SDC view                about 2 minutes     r12
+=========================================================  ==================  ====
 
-No record gives the time of revision B's stages or of the top's views.
+The run record of r12 lists every stage. No record gives the time of
+revision B's stages yet.

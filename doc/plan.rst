@@ -752,6 +752,20 @@ those nets still pressing into the closed channel, so the route stands and
 the driver changed: every recording output has a BUFx12f port buffer,
 which drives that wire to its pin inside the limit.
 
+The partition's abstract obstructs M1 to M6 over the whole block, so a top
+wire on M7 over a partition can only change layer outside it. In r11 two
+recording inputs ran on the last two M7 tracks inside ``u_beam[0]``'s east
+edge, found the channel's own tracks full, and turned towards the channel
+inside the partition, onto the M6 supply straps that end at its edge. The
+top therefore has a routing obstruction on the ten M7 tracks (0.64 um)
+inside each side edge of every partition, and its nearest M7 wire over a
+partition runs on into the spine or the edge margin before it turns (run
+r12, which routed clean). The strips cost the lower row some M7 next to the
+lower west channel, and two more recording outputs took that channel on
+M5 in r12: ``rec_out_data[89]`` reaches its pin with 365 ps and
+``rec_out_data[147]`` with 321 ps at SS, over the 320 ps limit. That miss
+is open.
+
 A post-route ECO then works on the extracted routes
 (``flow/top_eco_find.tcl``, ``flow/top_eco.tcl``) and changes no wire: a
 cell only moves to another flavour of the same layout (R, L, SL). Every
@@ -770,9 +784,9 @@ Revision B
 
 Revision B is built as an ECO on the routed base top, so that make still
 rebuilds the base from the frozen RTL and scripts. Its start is the base's
-final database from the ``make signoff`` run that signs the base off; that
-run has not happened yet, and r11's database, which still has two shorts,
-is not that start. It runs with ``make route-rev-b gds-rev-b`` (scripts
+final database from the clean run that signs the base off, r12's
+(``make signoff-base``, ``SIGNOFF PASS`` at both levels); should the base
+be built again, revision B runs again on the new one. It runs with ``make route-rev-b gds-rev-b`` (scripts
 in ``eco/``). The partitions, the clock tree and every
 flop stay as they are. The steps are these:
 

@@ -142,3 +142,13 @@ parasitics and propagated clocks, and hold is read at the fast corner.
      - 4 markers, 2 shorts (router)
      - 26,470
      - 167,176 (die)
+   * - r12
+     - ``pce_beam``, ``pce_top``
+     - fresh clone to GDS and sign-off of both levels (``make signoff-base``), M7 strips inside the partitions' side edges
+     - +37.8
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 26,460
+     - 167,176 (die)

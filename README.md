@@ -10,19 +10,20 @@ one top, `pce_top`, holding six copies of one hardened partition,
 `pce_beam`, with sixteen 256x32 SRAMs each (96 in all), plus the 256-bit
 recording bus that crosses the block on its own 1.0 GHz clock.
 
-![pce_top routed (r11): the six partitions outlined, the top's own cells in the spine by kind, the pins by interface, and a strip of the spine enlarged](runs/r11_top.png)
+![pce_top routed (r12): the six partitions outlined, the top's own cells in the spine by kind, the pins by interface, and a strip of the spine enlarged](runs/r12_top.png)
 
-The design is **not signed off**. `pce_beam` gives `SIGNOFF PASS` with the
-current limits (r07 layout, sign-off run again in this revision). `pce_top`
-was rebuilt from placement in r11 on the routed partition's views: routed,
-given its post-route ECO and streamed to GDS, and its full sign-off gives
-`SIGNOFF FAIL` with 27 checks passing, DRC among them (+46.5 ps of setup at
-SS, +4.1 ps of hold at FF, 1.85% IR drop). What fails is two shorts that
-the detailed router left between recording inputs and a partition's supply
-pins: `routing` (open, listed) and `lvs` (the same shorts, listed after the
-run). The figures below come from the flow of commit f94cac7 (later commits
-change checks and documents only) and name the run that made each. What is
-open is listed at the end.
+Both levels of the base give **`SIGNOFF PASS`**, from one `make
+signoff-base` on a fresh clone with an empty `build/` (run r12): `pce_beam`
+with 29 checks passing, and `pce_top` with 30, DRC, LVS and IR among them
+(+37.8 ps of setup at SS, +4.0 ps of hold at FF, 1.85% IR drop). r12 closed
+the ten M7 tracks inside each side edge of every partition to the top's
+routing, which removed r11's two shorts. One of the project's own checks
+fails on that layout: two recording outputs reach their pins with 365.5
+and 321.2 ps of slew at SS, over the kit's 320 ps, which sign-off's slew
+check does not judge at ports. Revision B is not signed off. The figures
+below come from the flow of commit 70e6b92 (later commits change
+documents, views and make targets only) and name the run that made each.
+What is open is listed at the end.
 
 ## Targets and results
 
@@ -31,34 +32,33 @@ open is listed at the end.
 | throughput per beam | 50 MS/s sustained | 56.9 MS/s sustained (offered 57) | bench `workload` |
 | FFT engine loop | at most 11 cycles, odd | 11 | bench `workload` |
 | clk_core, slow corner with OCV | 1.2 GHz, slack within 5% of the period (-42 ps) at placement | `pce_beam` -3.7 ps, `pce_top` -0.6 ps (ideal clocks) | r05 |
-| clk_core setup, routed `pce_beam`, SS | slack at least 0 | +20.5 ps (sign-off) | r07 |
-| hold, routed `pce_beam`, FF | slack at least 0 | +4.0 ps (sign-off) | r07 |
-| clk_core setup, routed `pce_top`, SS | slack at least 0 | +46.5 ps (sign-off) | r11 |
-| hold, routed `pce_top`, FF | slack at least 0 | +4.1 ps (sign-off) | r11 |
-| ingress budget | 375 ps in and out, with 100 ps of slack kept for revision B | +109.7 ps (`in_*` in), +184.3 ps (`in_ready`) at SS, flat timing on the final layout | r11 |
-| egress budget | 333 ps in and out, with 100 ps of slack kept for revision B | +119.6 ps (`out_ready`), +196.7 ps (outputs) at SS, flat timing on the final layout | r11 |
-| recording bus | 500 ps in and out | +220.7 ps in, +126.2 ps out at SS, flat timing on the final layout | r11 |
-| output ports' slew at SS | the kit's 320 ps with the specified 8 fF | worst 300.3 ps (`rec_out_data[93]`), none of 339 over (own check in `make check-flat-timing`) | r11 |
+| clk_core setup, routed `pce_beam`, SS | slack at least 0 | +20.5 ps (sign-off) | r07, r12 |
+| hold, routed `pce_beam`, FF | slack at least 0 | +4.0 ps (sign-off) | r07, r12 |
+| clk_core setup, routed `pce_top`, SS | slack at least 0 | +37.8 ps (sign-off) | r12 |
+| hold, routed `pce_top`, FF | slack at least 0 | +4.0 ps (sign-off) | r12 |
+| ingress budget | 375 ps in and out, with 100 ps of slack kept for revision B | +110.5 ps (`in_*` in), +181.9 ps (`in_ready`) at SS, flat timing on the final layout | r12 |
+| egress budget | 333 ps in and out, with 100 ps of slack kept for revision B | +113.0 ps (`out_ready`), +201.6 ps (outputs) at SS, flat timing on the final layout | r12 |
+| recording bus | 500 ps in and out | +220.9 ps in, +156.9 ps out at SS, flat timing on the final layout | r12 |
+| output ports' slew at SS | the kit's 320 ps with the specified 8 fF | **missed**: worst 365.5 ps (`rec_out_data[89]`), 2 of 339 over (own check in `make check-flat-timing`); r11 had 300.3 ps and none over | r12 |
 | partition ports | 180 ps in and out | +416.2 ps worst | r05 |
-| SLVT share | at most 28% | 0.25% routed `pce_beam` (125 cells), 0.43% routed `pce_top` (114 cells), own check | r07, r11 |
-| scan shift through every chain | pattern through each chain | routed `pce_beam`: 4 chains pass; routed `pce_top`: 10 chains pass (a partition as one flop a chain), partition chains and tails traced | r07, r11 |
+| SLVT share | at most 28% | 0.25% routed `pce_beam` (125 cells), 0.43% routed `pce_top` (114 cells), own check | r12 |
+| scan shift through every chain | pattern through each chain | routed `pce_beam`: 4 chains pass; routed `pce_top`: 10 chains pass (a partition as one flop a chain), partition chains and tails traced | r12 |
 | partition starting utilization | 52% | 51.71% | r07 (floorplan check) |
 | plain top channels | at most 12 um | 5.65 um | r05 |
-| outlines | frozen: 186.300 x 125.550 um and 578.232 x 289.116 um | 23,390 um2 (sign-off goal) and 167,176 um2 (sign-off goals pass at both levels) | r07, r11 |
+| outlines | frozen: 186.300 x 125.550 um and 578.232 x 289.116 um | 23,390 um2 (sign-off goal) and 167,176 um2 (sign-off goals pass at both levels) | r12 |
 | revision B recording exit | spine route passes at a spine of 32 um at most | passes: no overflow at a 30 um spine (global route) | r04 |
-| static IR drop | 3% per rail (1% partition, 2% top) | `pce_beam` 0.90% VDD, 0.84% VSS; `pce_top` 1.78% VDD, 1.85% VSS, from the SoC's feed points to the partitions' pins (sign-off) | r07, r11 |
-| power | (no target) | `pce_beam` 96.4 mW; `pce_top` 589.1 mW with every partition at its own 96.4 mW (sign-off, typical corner, `workload` activity) | r07, r11 |
-| routing layers | M1-M6 partition, M1-M7 top | `pce_beam` routed on M2-M6, DRC and LVS pass; `pce_top` on M2-M7: DRC passes with nothing beyond a stock block's markers (337 windows); the router left 4 markers, two shorts, so routing and LVS fail | r07, r11 |
-| size | about 230,000 placed cells; 6 or 8 beams | 6 beams, 280,889 cells at all levels (sign-off's count; 50,572 a partition and 26,470 at the top in the stage reports) | r07, r11 |
+| static IR drop | 3% per rail (1% partition, 2% top) | `pce_beam` 0.90% VDD, 0.84% VSS; `pce_top` 1.78% VDD, 1.85% VSS, from the SoC's feed points to the partitions' pins (sign-off) | r07, r12 |
+| power | (no target) | `pce_beam` 96.4 mW; `pce_top` 589.1 mW with every partition at its own 96.4 mW (sign-off, typical corner, `workload` activity) | r12 |
+| routing layers | M1-M6 partition, M1-M7 top | `pce_beam` routed on M2-M6, DRC and LVS pass; `pce_top` on M2-M7, router clean, DRC (nothing beyond a stock block's markers, 337 windows) and LVS pass | r12 |
+| size | about 230,000 placed cells; 6 or 8 beams | 6 beams, 280,889 cells at all levels (sign-off's count; 50,572 a partition and 26,460 at the top in the stage reports) | r12 |
 
-The `pce_beam` figures are sign-off's on the r07 layout, whose sign-off was
-run again with the current limits and bench in this revision (`SIGNOFF
-PASS`). The r11 figures of `pce_top` are sign-off's, on extracted parasitics
-with propagated clocks, except the port slews, which come from `make
-check-flat-timing`. The r05 figures rest on ideal clocks and placement
-parasitics, so those are estimates. The SRAMs have a typical view only
-(derated by 10%), so every timing figure that involves them is an estimate
-too.
+The r12 figures are sign-off's on the clean rebuild, on extracted
+parasitics with propagated clocks, except the port paths and slews, which
+come from `make check-flat-timing`. The partition of r12 is r07's again:
+its DEF and timing views hash equal. The r05 figures rest on ideal clocks
+and placement parasitics, so those are estimates. The SRAMs have a typical
+view only (derated by 10%), so every timing figure that involves them is an
+estimate too.
 
 ## Test command
 
@@ -74,6 +74,18 @@ floorplan and scan check, runs the four-state reset simulation, and runs
 CI calls it through `.ci/run`. The RTL is frozen at commit 1461a70 (plan,
 section RTL freeze).
 
+## Building
+
+`make signoff-base` builds both base levels from the RTL to GDS, runs
+sign-off on each, the project's own checks and the hand-off views; `make
+signoff` adds revision B, its sign-off, the ECO checks and its views. `make
+views` builds the views alone (GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF, SDC of each mode, in `build/views/`; the integration notes list
+them), and `make stage-times` lists the wall time of every stage that ran.
+In r12, `make signoff-base` on a fresh clone took 5 hours 50 minutes on a
+shared machine (partition 112 minutes, top flow 134, top sign-off 62,
+own checks 37; the views were built after it, from the same layouts).
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is the project's
@@ -85,12 +97,12 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
 
 | folder | content |
 |---|---|
-| `doc/` | the plan (`plan.rst`, the specification with floor plan and clocking), the interface specification (`interface.rst`), the design review table |
+| `doc/` | the plan (`plan.rst`, the specification with floor plan and clocking), the interface specification (`interface.rst`), the integration notes (`integration.rst`), the design review table |
 | `rtl/` | SystemVerilog: `common/` wrappers and package, `beam/` the partition, `top/` the top level |
 | `tb/` | the top-level self-checking testbench |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/`, `Makefile` | the Yosys and OpenROAD flow, one script a stage |
+| `flow/`, `Makefile` | the Yosys and OpenROAD flow, one script a stage, and the hand-off views (`make views`) |
 | `scripts/` | the project's own checks (floorplan, scan, SLVT share, flat timing with port paths and port slew, hold buffers by class, the ECO's touched instances), the supply feed points and the layout picture |
 | `eco/` | revision B: its constraints and the ECO script on the routed base |
 | `signoff/` | sign-off configurations and the locked limits |
@@ -98,35 +110,31 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
 
 ## Open items
 
-- `pce_top` (r11): `SIGNOFF FAIL` on two shorts, with `routing` open on
-  its row and `lvs` failed in the run and listed since. 27 checks pass,
-  power and IR among them, now that the locked limits no longer name the
-  SRAM's power at the top and the SoC's feed points are given (plan,
-  section Power grid).
-- The two shorts: the recording inputs `rec_in_data[94]` and
-  `rec_in_data[145]` leave the upper partition's M7 for the west channel
-  and jog into `u_beam[0]`'s supply pins at the partition's corner
-  (`rec_in_data[94]` to VSS on M6, `rec_in_data[145]` to VDD on V6). The
-  detailed router left them from its seventh pass to its 30th (r10 had the
-  same kind of marker and cleared it). They are listed in
-  `signoff/pending` and have no fix yet.
-- `make signoff` has not run from a fresh clone with an empty `build/`.
-  From the stages' own times the base takes about five hours (partition
-  90 minutes, top back end 2 hours 20 minutes with the partition's
-  sign-off beside it, the top's sign-off 66 minutes at 12 jobs in r11);
-  `make signoff-base` runs it and `make stage-times` lists the wall time
-  of every stage.
-- Port registers: no clock tap of their own. Their paths reach over 100 ps
-  at SS on the flow's extraction, with the flow timing them 100 ps inside
-  their budgets up to global route (plan, sections Clocks, resets and scan,
-  and Timing budgets).
-- The scan swap and the stage reports still repeat between the partition's
-  and the top's scripts; folding them changes the partition's scripts and
-  so reruns the partition, which this revision left unchanged.
+- Output port slew (r12): `rec_out_data[89]` reaches its pin with 365.5 ps
+  and `rec_out_data[147]` with 321.2 ps at SS, over the kit's 320 ps with
+  the specified 8 fF, so `make check-flat-timing` fails (func, slow). Both
+  leave the spine down the lower west channel on M5 (127 um) instead of
+  crossing `u_beam[1]` on M7, the first with 56 um of M4 on top. The M7
+  strips that removed r11's shorts took some M7 next to that channel, and
+  the ECO's faster flavour of their BUFx12f port buffers does not reach
+  (runs/r12_clean_rebuild.rst). Sign-off's slew check does not judge ports.
 - Revision B (the recording exit at 0.7 W, ingress 458 ps, egress 417 ps)
   runs as an ECO on the routed base (`make route-rev-b gds-rev-b`, plan,
-  section Revision B). It was run on r10's base only (global route, 1,457
-  touched instances); on r11's base it has not run.
+  section Revision B). On r12's layout its ECO stage touched 1,122 of the
+  base's 26,460 instances (4.2%: 630 added, 257 resized, 235 moved), with
+  +35.1 ps on the `in_*` inputs and +36.5 ps on `out_ready` against its
+  budgets at global route. Its detailed route, at low priority beside the clean run,
+  had 676 markers after its second pass and was stopped in its third for
+  this commit, so revision B has no routed database, sign-off or views yet.
+- Release 1.0 (`make signoff` with revision B, `signoff run --release`)
+  has not run.
+- Port registers: no clock tap of their own. Their paths keep over 100 ps
+  at SS (r12, flat timing), with the flow timing them 100 ps inside their
+  budgets up to global route (plan, sections Clocks, resets and scan, and
+  Timing budgets).
+- The scan swap and the stage reports still repeat between the partition's
+  and the top's scripts; folding them changes the partition's scripts and
+  so reruns the partition, which was left as it is.
 - Mutants that survive the bench, each explained and listed in
   `tb/README.md`, with the bench's known weaknesses (the ignored-sweep
   error count is not driven to saturation).
