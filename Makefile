@@ -230,11 +230,11 @@ timed = start=$$SECONDS; code=0; $(2) || code=$$?; mkdir -p build/times; echo "$
 signoff-base:
 	@mkdir -p build/times; status=0; \
 	$(call timed,pce_beam_flow,$(MAKE) --no-print-directory route-beam) || status=1; \
-	( $(call timed,pce_beam_signoff,signoff run signoff/pce_beam.toml -j 3 >build/times/pce_beam_signoff.log 2>&1) ) & \
+	( $(call timed,pce_beam_signoff,signoff run signoff/pce_beam.toml -j 3 --record >build/times/pce_beam_signoff.log 2>&1) ) & \
 	beam=$$!; \
 	$(call timed,pce_top_flow,$(MAKE) --no-print-directory route-top gds-top) || status=1; \
 	wait $$beam || status=1; tail -3 build/times/pce_beam_signoff.log; \
-	$(call timed,pce_top_signoff,signoff run signoff/pce_top.toml -j 14) || status=1; \
+	$(call timed,pce_top_signoff,signoff run signoff/pce_top.toml -j 14 --record) || status=1; \
 	$(call timed,base_checks,$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS)) || status=1; \
 	$(call timed,base_views,$(MAKE) --no-print-directory views-beam views-top) || status=1; \
 	$(MAKE) --no-print-directory stage-times; \
@@ -244,7 +244,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-base || status=1; \
 	$(call timed,rev_b_flow,$(MAKE) --no-print-directory route-rev-b gds-rev-b) || status=1; \
-	$(call timed,rev_b_signoff,signoff run signoff/pce_top_rev_b.toml -j 6) || status=1; \
+	$(call timed,rev_b_signoff,signoff run signoff/pce_top_rev_b.toml -j 14 --record) || status=1; \
 	$(MAKE) --no-print-directory -k check-eco check-eco-fails || status=1; \
 	$(call timed,rev_b_checks,$(MAKE) --no-print-directory -k check-flat-timing check-flat-clock check-scan-top \
 	  $(REV_B_CHECKS)) || status=1; \
