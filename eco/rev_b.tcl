@@ -44,9 +44,7 @@ global_route -start_incremental
 
 # Revision B's exit: rec_out_* on the south edge 40% of the width further east, on the base's layer and pitch.
 set rec_pins [port_names {rec_out_valid rec_out_data*}]
-set rec_span [expr {[llength $rec_pins] * 4 * [[$tech findLayer $bus_pin_layer] getPitch]}]
-set rec_x [expr {round(($rec_centre + 0.4) * $width)}]
-place_edge_pins $rec_pins south $bus_pin_layer [expr {$rec_x - $rec_span / 2}] [expr {$rec_x + $rec_span / 2}]
+place_bus_pins $rec_pins south $bus_pin_layer [expr {round(($rec_centre + 0.4) * $width)}] 4
 
 # spine, between the rows of partitions
 set lower_top 0

@@ -50,6 +50,8 @@ set routing_layers {M2 M7}
 # routes nothing above M7.
 set global_route_layers {M2 M8}
 set global_route_adjustment 0.25
+# M7 tracks closed to the top's routing inside each side edge of every partition (see the global route stage)
+set partition_edge_tracks 10
 
 # clock trees and after: the partition's view of each corner
 set block_views {slow build/pce_beam/views/pce_beam_slow.lib fast build/pce_beam/views/pce_beam_fast.lib}

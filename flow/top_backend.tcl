@@ -105,9 +105,23 @@ proc set_global_route_resources {} {
   # No cell stands in a channel between partitions, so a net that runs along one has no repeater for its whole
   # length. In r09 the recording inputs and the scan inputs that took the west channel ran 130 um on M3 (36 ohm/um
   # in the kit's RC against 19 on M5 and 13 on M7) and reached their first load with up to 420 ps of slew. M2 to
-  # M4 are closed in the channels, so such nets run on M5 to M7 there.
+  # M4 are closed in the channels, so such nets run on M5 to M7 there. The closed box reaches 1.2 um into the
+  # partitions on each side (about two of the router's 0.57 um cells, over the partitions' own obstruction of M1
+  # to M6): the router reduces only the cells that lie wholly inside a box, and in r13's first global route 54
+  # recording outputs still ran down the channels' edge cells on M3, up to 291 ps of slew at the estimate.
+  # In the lower row the channels carry no bus at all, only the test pins' nets, which rise from the south edge:
+  # their M5 is closed too, so that the recording outputs near a channel cross the partition on M7 straight
+  # to their pins. In r12, 57 of them ran down the west channel on M5, two with a detour of 28 to 56 um along the
+  # spine or the die's south margin, and reached their pins with 321 and 366 ps of slew; the same global route
+  # with M5 closed there sent none of them down a channel (r13). Only a full closure is set: a region
+  # adjustment of 0.8 on M5, over the layer's own 0.25, gave the router 22 times the layer's resources.
+  # The upper row's channels keep M5, which the clocks take from their north pins to the spine.
+  set middle [expr {[[[ord::get_db_block] getDieArea] yCenter] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   foreach box [channel_boxes] {
-    foreach layer {M2 M3 M4} {
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {$x0 - 1.2}] $y0 [expr {$x1 + 1.2}] $y1]
+    set layers [expr {$y1 < $middle ? {M2 M3 M4 M5} : {M2 M3 M4}}]
+    foreach layer $layers {
       set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
     }
   }
@@ -121,10 +135,11 @@ proc set_global_route_resources {} {
 # are therefore closed to the top's routing, so that the nearest M7 wire inside a partition lies 0.64 um from its
 # edge and runs on into the spine. Runs once a database: a routed one already holds the strips.
 proc block_partition_side_edges {} {
+  global partition_edge_tracks
   set block [ord::get_db_block]
   set layer [[$block getDataBase] getTech]
   set layer [$layer findLayer M7]
-  set width [expr {10 * [$layer getPitch]}]
+  set width [expr {$partition_edge_tracks * [$layer getPitch]}]
   foreach obstruction [$block getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
       return

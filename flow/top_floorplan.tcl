@@ -134,14 +134,12 @@ if {$clock_channel eq $rec_channel} {
     [expr {[lindex $rec_channel 0] + $inset}] [expr {[lindex $rec_channel 1] - $inset}]
 }
 
-# Over a partition the global router leaves M7 a third of its tracks, so the bus gets four tracks a pin. At two, the
-# nets that did not fit turned down the channel and back across the partitions' edges on M6, which they block.
-set rec_pins [port_names {rec_in_valid rec_in_data*}]
-set rec_span [expr {[llength $rec_pins] * 4 * [[$tech findLayer $bus_pin_layer] getPitch]}]
+# Over a partition the global router leaves M7 a third of its tracks, so the bus gets four free tracks a pin. At
+# two, the nets that did not fit turned down the channel and back across the partitions' edges on M6, which they
+# block.
 set rec_x [expr {round($rec_centre * $width)}]
-place_edge_pins $rec_pins north $bus_pin_layer [expr {$rec_x - $rec_span / 2}] [expr {$rec_x + $rec_span / 2}]
-place_edge_pins [port_names {rec_out_valid rec_out_data*}] south $bus_pin_layer \
-  [expr {$rec_x - $rec_span / 2}] [expr {$rec_x + $rec_span / 2}]
+place_bus_pins [port_names {rec_in_valid rec_in_data*}] north $bus_pin_layer $rec_x 4
+place_bus_pins [port_names {rec_out_valid rec_out_data*}] south $bus_pin_layer $rec_x 4
 
 place_edge_pins [port_names {scan_en test_mode scan_in* scan_out*}] south $edge_pin_layer \
   [expr {[lindex $test_channel 0] + $inset}] [expr {[lindex $test_channel 1] - $inset}]
