@@ -187,6 +187,7 @@ SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 
 ci:
 	@$(MAKE) --no-print-directory ci-cases
+	@$(PYTHON) tests/signoff_step_test.py
 	@$(MAKE) --no-print-directory -j3 ci-signoff-beam ci-signoff-top ci-early
 
 # The committed cases must be what the model writes now.
@@ -213,8 +214,9 @@ include flow/views.mk
 
 # Every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks on the
 # final databases. It carries on past a failure, so that every miss is measured, and fails at the end. The
-# partition's sign-off (three jobs) runs beside the top's back end (six threads, twelve in detailed routing), and
-# the top's sign-off, alone on the machine, takes fourteen.
+# partition's sign-off (three jobs) runs beside the top's back end (six threads, twelve in detailed routing).
+# Each stage keeps its content stamp and a sign-off run that passed on unchanged inputs is not run again
+# (flow/signoff_step.py), so a make that a session's end stopped goes on from where it stood.
 FINAL_CHECKS := SLVT_FILES="$(BEAM)/final.odb $(TOP)/final.odb" SCAN_BEAM_DB=$(BEAM)/final.odb SCAN_TOP_DB=$(TOP)/final.odb \
   FLAT_TOP_SPEF=build/signoff/pce_top/parasitics/KIT.spef FLAT_BEAM_SPEF=build/signoff/pce_beam/parasitics/KIT.spef
 
@@ -223,29 +225,41 @@ REV_B_CHECKS := CHECKS_DIR=build/checks/rev_b FLAT_TOP_DB=$(REV_B)/final.odb SCA
   FLAT_TOP_SPEF=build/signoff/pce_top_rev_b/parasitics/KIT.spef FLAT_BEAM_SPEF=build/signoff/pce_beam/parasitics/KIT.spef \
   FLAT_FUNC_SDC=eco/pce_top_rev_b_func.sdc
 
-# a command, timed into build/times/NAME.time; a failure is recorded, and the recipe goes on to the next step
-timed = start=$$SECONDS; code=0; $(2) || code=$$?; mkdir -p build/times; echo "$(1) $$((SECONDS - start)) s" >build/times/$(1).time; \
-  test $$code -eq 0
+# a command, timed into build/times/NAME.time (a line a run, so that a make resumed in a later session keeps the
+# earlier runs' times); a failure is recorded, and the recipe goes on to the next step
+timed = start=$$SECONDS; code=0; $(2) || code=$$?; mkdir -p build/times; \
+  echo "$(1) $$((SECONDS - start)) s" >>build/times/$(1).time; test $$code -eq 0
+
+SIGNOFF_STEP := $(PYTHON) flow/signoff_step.py
+
+# both base levels to GDS, the partition's sign-off beside the top's flow
+BASE_FLOW = $(call timed,pce_beam_flow,$(MAKE) --no-print-directory route-beam) || status=1; \
+  { $(SIGNOFF_STEP) pce_beam_signoff signoff/pce_beam.toml -j 3 --record & beam=$$!; }; \
+  $(call timed,pce_top_flow,$(MAKE) --no-print-directory route-top gds-top) || status=1; \
+  wait $$beam || status=1
 
 signoff-base:
 	@mkdir -p build/times; status=0; \
-	$(call timed,pce_beam_flow,$(MAKE) --no-print-directory route-beam) || status=1; \
-	( $(call timed,pce_beam_signoff,signoff run signoff/pce_beam.toml -j 3 --record >build/times/pce_beam_signoff.log 2>&1) ) & \
-	beam=$$!; \
-	$(call timed,pce_top_flow,$(MAKE) --no-print-directory route-top gds-top) || status=1; \
-	wait $$beam || status=1; tail -3 build/times/pce_beam_signoff.log; \
-	$(call timed,pce_top_signoff,signoff run signoff/pce_top.toml -j 14 --record) || status=1; \
+	$(BASE_FLOW); \
+	$(SIGNOFF_STEP) pce_top_signoff signoff/pce_top.toml -j 14 --record || status=1; \
 	$(call timed,base_checks,$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS)) || status=1; \
 	$(call timed,base_views,$(MAKE) --no-print-directory views-beam views-top) || status=1; \
 	$(MAKE) --no-print-directory stage-times; \
 	exit $$status
 
+# The release: the base, then revision B's ECO beside the top's sign-off (six jobs), and revision B's sign-off
+# beside the base's own checks and views.
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
+	@mkdir -p build/times; status=0; \
+	$(BASE_FLOW); \
+	{ $(SIGNOFF_STEP) pce_top_signoff signoff/pce_top.toml -j 6 --record & top=$$!; }; \
 	$(call timed,rev_b_flow,$(MAKE) --no-print-directory route-rev-b gds-rev-b) || status=1; \
-	$(call timed,rev_b_signoff,signoff run signoff/pce_top_rev_b.toml -j 14 --record) || status=1; \
+	wait $$top || status=1; \
+	{ $(SIGNOFF_STEP) rev_b_signoff signoff/pce_top_rev_b.toml -j 8 --record & rev_b=$$!; }; \
+	$(call timed,base_checks,$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS)) || status=1; \
+	$(call timed,base_views,$(MAKE) --no-print-directory views-beam views-top) || status=1; \
 	$(MAKE) --no-print-directory -k check-eco check-eco-fails || status=1; \
+	wait $$rev_b || status=1; \
 	$(call timed,rev_b_checks,$(MAKE) --no-print-directory -k check-flat-timing check-flat-clock check-scan-top \
 	  $(REV_B_CHECKS)) || status=1; \
 	$(call timed,rev_b_views,$(MAKE) --no-print-directory views-rev-b) || status=1; \
@@ -255,4 +269,5 @@ signoff:
 # wall time of every stage that ran, from the stages' own records
 stage-times:
 	@for file in $(BEAM)/*.time $(TOP)/*.time build/pce_top_rev_b/*.time build/views/*/*.time build/times/*.time; do \
-	  test -f $$file && printf '%-22s %s\n' "$$(basename $$(dirname $$file))" "$$(cat $$file)"; done; true
+	  test -f $$file || continue; \
+	  while read -r line; do printf '%-22s %s\n' "$$(basename $$(dirname $$file))" "$$line"; done <$$file; done; true

@@ -639,13 +639,20 @@ the spine. ``clk_core``, ``clk_rec`` and the resets enter on the north edge
 over the channel at ``W / 3``, since with three columns the middle of the
 edge lies over a partition. The recording bus enters on the north edge and
 leaves on the south edge, both centred at ``0.3 W`` (``0.7 W`` in revision
-B), on M7, four M7 tracks (0.256 um) a pin, so each side spans 66 um. Over
-a partition the global router leaves M7 only three of every nine tracks
-free, and at two tracks a pin the bus did not fit (run r08). A bus pin
-keeps 0.3 um from the M7 strap pairs and stays out of the channels between
-partitions, where the power grid adds a strap pair of its own. The pins
-next to those straps could not be reached without a spacing violation
-(run r09), and the bus then spans about 66 to 72 um. The test pins are at
+B), on M7. Over a partition the global router leaves M7 only three of
+every nine tracks free, and at two tracks a pin the bus did not fit (run
+r08). A bus pin keeps 0.3 um from the M7 strap pairs, stays out of the
+channels between partitions, where the power grid adds a strap pair of its
+own, and out of the ten M7 tracks closed inside each partition's side edge
+(section Routing and post-route repair). The pins next to those straps
+could not be reached without a spacing violation (run r09). Each bus pin
+gets four of the free tracks, counted outward from the centre, and sits in
+the middle of its share, so each side spans about 86 um (133.6 to 220.2 um
+in r13). Up to r12 the pins were spread evenly along 66 um and those that
+fell on a strap or the channel moved on to the next free tracks, one track
+apart: up to nine shared one column of the router's 0.57 um cells, and the
+router sent the overflow down the channel (section Routing and post-route
+repair). The test pins are at
 the south end of the channel at ``W / 3``.
 
 Timing budgets
@@ -743,15 +750,6 @@ mode input, which the SDC holds at 0, for electrical repair alone, since
 repair passes over a constant net. Hold repair there keeps 10 ps; 20 ps
 would have buffered 7,791 endpoints against 278.
 
-The recording outputs nearest the west channel do not all stay on M7: in
-r10, 56 of them ran down the lower west channel on M5 and M3, up to 180 um
-of wire with some 3.4 kohm, and the twelve worst reached their pins with
-320 to 407 ps of slew behind a BUFx4. Closing M5 in the lower channels as
-well left 277 edges overflowing at global route (r11, first try), with
-those nets still pressing into the closed channel, so the route stands and
-the driver changed: every recording output has a BUFx12f port buffer,
-which drives that wire to its pin inside the limit.
-
 The partition's abstract obstructs M1 to M6 over the whole block, so a top
 wire on M7 over a partition can only change layer outside it. In r11 two
 recording inputs ran on the last two M7 tracks inside ``u_beam[0]``'s east
@@ -760,11 +758,30 @@ inside the partition, onto the M6 supply straps that end at its edge. The
 top therefore has a routing obstruction on the ten M7 tracks (0.64 um)
 inside each side edge of every partition, and its nearest M7 wire over a
 partition runs on into the spine or the edge margin before it turns (run
-r12, which routed clean). The strips cost the lower row some M7 next to the
-lower west channel, and two more recording outputs took that channel on
-M5 in r12: ``rec_out_data[89]`` reaches its pin with 365 ps and
-``rec_out_data[147]`` with 321 ps at SS, over the 320 ps limit. That miss
-is open.
+r12, which routed clean).
+
+The recording outputs nearest the west channel did not all stay on M7: in
+r10, 56 of them ran down the lower west channel on M5 and M3, up to 180 um
+of wire with some 3.4 kohm, and the twelve worst reached their pins with
+320 to 407 ps of slew behind a BUFx4. Every recording output has since had
+a BUFx12f port buffer. In r12, 57 still took that channel, and two of them
+reached their pins with 321 and 366 ps, over the limit, after a detour of
+28 to 56 um along the spine or the die's south margin. The global router's
+guides of r12 show the cause: the pins that fell on a strap or the channel
+sat one track apart, up to nine in one column of the router's cells over
+the partition, whose M7 the router counts at about three tracks a cell,
+and the router sent the overflow down the channel, whose M5 was open, and
+down the channel's edge cells on M3, which a region adjustment does not
+reduce (it reduces only the cells wholly inside its box). Closing M5 in the
+lower channels with those pins left 277 edges overflowing (r11, first
+try). Since r13 the pins take four free tracks each, the closure of M2 to
+M4 reaches 1.2 um into the partitions on each side, and M5 is closed in
+the lower row's channels, which carry only the test pins' nets (on M7
+there). The upper row's channels keep M5 for the clock ports' nets. r13's
+global route then sent no recording output down a channel (r12: 57), with
+no overflow, and the worst estimated output slew fell from 264 to 197 ps.
+Only full closures are set: a region adjustment of 0.8 on M5, on top of
+the layer's own 0.25, gave the router 22 times the layer's resources.
 
 A post-route ECO then works on the extracted routes
 (``flow/top_eco_find.tcl``, ``flow/top_eco.tcl``) and changes no wire: a

@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""The rule by which make signoff leaves out a sign-off run (flow/signoff_step.py): only a report that passed, on
+inputs and a configuration that hash as they did, is current. Each case that must run again is a bad input to the
+rule and must come out as not current."""
+import hashlib
+import json
+import os
+import sys
+import tempfile
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / 'flow'))
+import signoff_step  # noqa: E402
+
+
+def main():
+    failures = []
+    with tempfile.TemporaryDirectory() as folder:
+        os.chdir(folder)
+        Path('limits.toml').write_text('[routing]\ntop_layer = "M7"\n')
+        Path('run.toml').write_text('include = "limits.toml"\nname = "case"\n')
+        Path('final.odb').write_bytes(b'layout')
+        report = Path('out/report.json')
+        report.parent.mkdir()
+        record = Path('out.config.json')
+
+        def write(verdict):
+            digest = hashlib.sha256(b'layout').hexdigest()
+            report.write_text(json.dumps({'verdict': verdict, 'inputs': {'final.odb': digest}}))
+            record.write_text(json.dumps(signoff_step.config_hashes('run.toml')))
+
+        def expect(label, wanted):
+            got = signoff_step.current(report, record, signoff_step.config_hashes('run.toml'))
+            print(f"{'pass' if got == wanted else 'FAIL'} {label}: current {got}, expected {wanted}")
+            if got != wanted:
+                failures.append(label)
+
+        write('PASS')
+        expect('unchanged inputs after a pass', True)
+        write('FAIL')
+        expect('a failed report', False)
+        write('PASS')
+        Path('final.odb').write_bytes(b'layout, changed')
+        expect('a changed input file', False)
+        Path('final.odb').write_bytes(b'layout')
+        Path('limits.toml').write_text('[routing]\ntop_layer = "M6"\n')
+        expect('a changed included limits file', False)
+        write('PASS')
+        record.unlink()
+        expect('no configuration record (a run cut short)', False)
+        write('PASS')
+        report.unlink()
+        expect('no report', False)
+    if failures:
+        print(f'FAIL signoff_step: {len(failures)} of 6 cases')
+        return 1
+    print('PASS signoff_step: 6 cases')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
