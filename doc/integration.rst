@@ -186,8 +186,8 @@ Supply
 ------
 
 The top's supply pins are its M7 straps, a VDD and a VSS strap every
-10.8 um across the whole die (53 VDD and 54 VSS straps). We take the SoC's
-M8 as a VDD and a VSS strap every 10.8 um, VDD at y = 5.4 + 10.8k um and
+10.8 um across the whole die (53 VDD and 54 VSS straps). The SoC's
+M8 is taken as a VDD and a VSS strap every 10.8 um, VDD at y = 5.4 + 10.8k um and
 VSS at y = 10.8k um, and the SoC feeds the top wherever an M8 strap crosses
 an M7 strap of the same net. That gives 1,431 VDD and 1,404 VSS feed
 points. ``make feed-points`` writes them from the top's power grid into

@@ -4,7 +4,7 @@ Albatross-PCE plan
 Albatross-PCE is the pulse compressor and zone splicer of a marine radar
 processor. Beams of complex baseband at 50 MS/s each come in from the
 receive beamformer. Every transmission carries three subpulses (short,
-medium and long) in separate frequency bands. For each beam we transform
+medium and long) in separate frequency bands. For each beam the block transforms
 overlap-save blocks of 1,024 samples, cut out each subpulse's band, apply
 its matched filter in the frequency domain, transform the three bands back,
 and splice them into one range line: the short pulse close in, the medium
@@ -497,8 +497,8 @@ reset reaches the partitions through five pipeline registers along the
 spine, and each partition registers it once more and spreads it through
 two stages. The minimum low time of ``rst_core_n`` covers the synchronizer
 (3 cycles), the spine pipeline (5), the partition's edge and spread (3),
-and a flush of the engine's unreset pipeline (12), 23 cycles, which we
-round up to 32. ``rst_rec_n`` needs the synchronizer and one cycle to clear
+and a flush of the engine's unreset pipeline (12), 23 cycles, rounded
+up to 32. ``rst_rec_n`` needs the synchronizer and one cycle to clear
 both stages, 4 cycles, rounded up to 8.
 
 Every flop is a scan flop except the first stage of each synchronizer. Each
@@ -718,10 +718,10 @@ partitions' M6 pins. The spine's M6 straps are centred between the two rows
 of partitions, 1.16 um from either row's pin edge. At the partition's own
 phase one of them lay 0.1 um below the upper row's M5 pins, the M5 straps
 rose to meet it, and the router could not reach about 40 of those pins
-(run r09). The SoC feeds the top where its M8 straps cross our M7
-straps of the same net. We take the SoC's M8 as a VDD and a VSS strap every
+(run r09). The SoC feeds the top where its M8 straps cross the top's M7
+straps of the same net. The SoC's M8 is taken as a VDD and a VSS strap every
 10.8 um, the VSS straps 5.4 um above the VDD ones, which gives 1,431 VDD and
-1,404 VSS feed points on our 53 and 54 M7 straps. With a strap of each net
+1,404 VSS feed points on the top's 53 and 54 M7 straps. With a strap of each net
 every 21.6 um the top's drop was 2.30% on VDD and 2.47% on VSS, over its
 2.0% share; at 10.8 um it is 1.78% and 1.85% (run r11). Sign-off's ir check takes
 them as its power sources; ``make feed-points`` writes them from the top's

@@ -5,7 +5,7 @@ The trial moves ``rec_out_*`` to the south edge at 0.7 W on a copy of the
 placed top, keeps the stage-2 flops where the base placed them, and
 globally routes every signal net of the top (``flow/trial_rev_b_route.tcl``,
 ``make trial-rev-b``). It decides the review finding on the spine: the
-revision B route must pass with the spine at 32 um at most. We judged it
+revision B route must pass with the spine at 32 um at most. It was judged
 at global route only.
 
 The first run failed:

@@ -8,7 +8,7 @@ After r02 and r03 both levels met the 5% bound, but the repaired paths at
 the partition were the first compression stage of the complex multipliers
 and the band multiplier's operand select, repaired mostly by buffering and
 a few SLVT cells, and the top's worst path was the sequencer's round-robin
-search over a mask that was itself a sum of terms. We moved logic across
+search over a mask that was itself a sum of terms. Logic moved across
 the existing pipeline stages, without adding latency to any loop that the
 schedule counts:
 

@@ -2,8 +2,8 @@ r12: the partitions' side edges closed to the top's M7, and the base rebuilt fro
 ===============================================================================================
 
 r11 left two shorts between recording inputs and ``u_beam[0]``'s supply
-straps. We found their cause in r11's routed DEF, changed the top's global
-route stage, and then built the base from a fresh clone with an empty
+straps. Their cause was found in r11's routed DEF, the top's global
+route stage was changed, and the base was then built from a fresh clone with an empty
 ``build/`` (``make signoff-base``, commit ae1bd8d). The same top was routed
 beside it in the working build, so that the fix could be judged about an
 hour before the clean run reached detailed routing.

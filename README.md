@@ -67,7 +67,8 @@ make ci
 ```
 
 It checks that the committed test cases are what the reference model
-writes, runs `signoff run --only lock,design,bench,coverage,mutants` on
+writes, tests the rule by which `make signoff` leaves out a sign-off run
+that passed on unchanged inputs, runs `signoff run --only lock,design,bench,coverage,mutants` on
 both levels, carries `pce_beam` through global placement with the
 floorplan and scan check, runs the four-state reset simulation, and runs
 `signoff run --early` on the placed partition and on the top's netlist.
