@@ -40,6 +40,20 @@ def config_hashes(config):
     return hashes
 
 
+def out_folder(config, options):
+    """the run's folder: --out, or the command's default, build/signoff/ and the configuration's name, which is
+    the design's top where the configuration names none"""
+    if '--out' in options:
+        return Path(options[options.index('--out') + 1])
+    with open(config, 'rb') as handle:
+        settings = tomllib.load(handle)
+    name = settings.get('name')
+    if name is None:
+        with open(settings['design']) as handle:
+            name = json.load(handle)['top']
+    return Path('build/signoff') / name
+
+
 def current(report, config_record, hashes):
     """True when the last report passed and none of its inputs changed since"""
     if not report.is_file() or not config_record.is_file():
@@ -59,11 +73,7 @@ def main():
     if len(sys.argv) < 3:
         sys.exit(__doc__)
     step, config, options = sys.argv[1], sys.argv[2], sys.argv[3:]
-    with open(config, 'rb') as handle:
-        name = tomllib.load(handle)['name']
-    out = Path('build/signoff') / name
-    if '--out' in options:
-        out = Path(options[options.index('--out') + 1])
+    out = out_folder(config, options)
     times = Path('build/times')
     times.mkdir(parents=True, exist_ok=True)
     config_record = out.parent / f'{out.name}.config.json'

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """The rule by which make signoff leaves out a sign-off run (flow/signoff_step.py): only a report that passed, on
 inputs and a configuration that hash as they did, is current. Each case that must run again is a bad input to the
-rule and must come out as not current."""
+rule and must come out as not current. The run's folder must be the one that the command writes by default."""
 import hashlib
 import json
 import os
@@ -15,6 +15,14 @@ import signoff_step  # noqa: E402
 
 def main():
     failures = []
+    os.chdir(Path(__file__).resolve().parent.parent)
+    for config, wanted in (('signoff/pce_beam.toml', 'build/signoff/pce_beam'),
+                           ('signoff/pce_top.toml', 'build/signoff/pce_top'),
+                           ('signoff/pce_top_rev_b.toml', 'build/signoff/pce_top_rev_b')):
+        got = str(signoff_step.out_folder(config, ['-j', '3']))
+        print(f"{'pass' if got == wanted else 'FAIL'} folder of {config}: {got}, expected {wanted}")
+        if got != wanted:
+            failures.append(config)
     with tempfile.TemporaryDirectory() as folder:
         os.chdir(folder)
         Path('limits.toml').write_text('[routing]\ntop_layer = "M7"\n')
@@ -52,9 +60,9 @@ def main():
         report.unlink()
         expect('no report', False)
     if failures:
-        print(f'FAIL signoff_step: {len(failures)} of 6 cases')
+        print(f'FAIL signoff_step: {len(failures)} of 9 cases')
         return 1
-    print('PASS signoff_step: 6 cases')
+    print('PASS signoff_step: 9 cases')
     return 0
 
 
