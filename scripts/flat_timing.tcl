@@ -73,9 +73,39 @@ if {$corner eq "slow"} {
     [lindex $slews 0 0] [llength $slow_ports] [llength $slews] $port_slew_limit]
 }
 
-set verdict [expr {$setup >= 0 && $hold >= 0 && [llength $slow_ports] == 0 ? "PASS" : "FAIL"}]
-puts [format "%s flat_timing %s: %d output ports over the slew limit, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d partitions flat (%s)" \
-  $verdict $label [llength $slow_ports] $setup $setup_total $hold $hold_total [llength $beams] $report]
+# Every cell pin of both levels, flat, meets the same limit. The top's sign-off reads the partitions through their
+# timing views, which set no limit on their pins, so a long top net into a partition shows only here.
+set slow_pins {}
+if {$corner eq "slow"} {
+  set_max_transition $port_slew_limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set violated [regexp -all -line {\(VIOLATED\)} $text]
+  set parsed 0
+  foreach {line name slew} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    incr parsed
+    if {![llength [get_ports -quiet $name]] && ![dict exists $slow_pins $name]} {
+      dict set slow_pins $name $slew
+    }
+  }
+  if {$parsed != $violated} {
+    puts "FAIL $check $label: $violated slew violations reported, $parsed of them parsed"
+    exit 1
+  }
+  set handle [open $report a]
+  puts $handle "\nCell pins over the slew limit ($port_slew_limit ps): [dict size $slow_pins]"
+  dict for {name slew} $slow_pins {
+    puts $handle [format "  %-48s %6.1f ps" $name $slew]
+  }
+  close $handle
+  puts "note: cell pin slew $label: [dict size $slow_pins] pins over $port_slew_limit ps\
+    ([join [lmap {name slew} [lrange $slow_pins 0 9] {format "%s %.1f ps" $name $slew}] {, }])"
+}
+
+set verdict [expr {$setup >= 0 && $hold >= 0 && [llength $slow_ports] == 0 && [dict size $slow_pins] == 0 ? "PASS" : "FAIL"}]
+puts [format "%s flat_timing %s: %d output ports and %d cell pins over the slew limit, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d partitions flat (%s)" \
+  $verdict $label [llength $slow_ports] [dict size $slow_pins] $setup $setup_total $hold $hold_total [llength $beams] $report]
 if {$verdict eq "FAIL"} {
   exit 1
 }
