@@ -313,3 +313,46 @@ proc report_top_stage {stage} {
   report_clock_skew -scenes slow >> $out/$stage.rpt
   report_clock_skew -hold -scenes fast >> $out/$stage.rpt
 }
+
+# Every partition input whose slew at the global routes' estimate is over the limit gets a BUFx4 halfway along
+# its net, in the spine; such a net must run from one driver to that one pin. The estimate reads high on these
+# nets (566 ps where extraction read 342 in r13), so the limit itself is the target.
+proc buffer_partition_inputs {target} {
+  global partition_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [spine_edges] spine_bottom spine_top
+  set inset [expr {$partition_halo + 1.0}]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      set net [$iterm getNet]
+      if {[$net getSigType] ne "SIGNAL"} continue
+      set pin [get_pins -quiet "[$inst getName]/[$mterm getName]"]
+      if {![llength $pin]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $target} continue
+      set drivers {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { lappend drivers $other }
+      }
+      if {[llength $drivers] != 1 || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+        error "[$inst getName]/[$mterm getName]: [format %.0f $slew] ps on net [$net getName], which is not one driver to one pin"
+      }
+      set from [[lindex $drivers 0] getBBox]
+      set to [$iterm getBBox]
+      set x [expr {([$from xCenter] + [$to xCenter]) / 2.0 / $dbu}]
+      set y [expr {([$from yCenter] + [$to yCenter]) / 2.0 / $dbu}]
+      set y [expr {min(max($y, $spine_bottom + $inset), $spine_top - $inset)}]
+      set name [regsub -all {\W} "[$inst getName]_[$mterm getName]_repeater" _]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -location "$x $y" -buffer_name $name
+      lappend added "[$inst getName]/[$mterm getName] [format %.0f $slew] ps"
+    }
+  }
+  puts "partition inputs over [format %.0f $target] ps at the estimate, each with a buffer halfway: [llength $added] ([join $added {, }])"
+  return $added
+}

@@ -26,15 +26,16 @@ report_top_stage groute_unrepaired
 # the 20% slew margin came out 3% over the limit after extraction, so the margin is 35%. The test mode input is
 # held at 0 in the SDC, and repair_design passes over a constant net; its 200 um net to the six partitions came
 # out at 434 ps, so it is released for electrical repair alone.
-# The partitions' timing views set no slew limit on their input pins, so repair passed over the nets into them.
-# In r13's first route the scan input nets to the far partitions' first chains ran some 205 um on M2 along the
-# upper row's pin edge behind one BUFx4: u_beam[4]/scan_in[0] read 566 ps at this estimate and 342 ps after
-# extraction, over the kit's 320 ps. The kit's limit therefore binds every pin here.
-set_max_transition 320 [current_design]
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 35 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
+# Repair passes over the nets into the partitions, whose timing views set no slew limit on their pins; a limit
+# set on the design did not reach it either (r14). In r13's first route the scan input nets to the far
+# partitions' first chains ran some 205 um on M2 along the upper row's pin edge behind one BUFx4, and
+# u_beam[4]/scan_in[0] read 566 ps at this estimate and 342 ps after extraction, over the kit's 320 ps.
+estimate_parasitics -global_routing
+buffer_partition_inputs 320
 unset_dont_use $slvt_cells
 set_dont_use [get_lib_cells -quiet $dont_use]
 estimate_parasitics -global_routing
