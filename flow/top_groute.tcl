@@ -26,14 +26,16 @@ report_top_stage groute_unrepaired
 # the 20% slew margin came out 3% over the limit after extraction, so the margin is 35%. The test mode input is
 # held at 0 in the SDC, and repair_design passes over a constant net; its 200 um net to the six partitions came
 # out at 434 ps, so it is released for electrical repair alone.
+# The kit's 320 ps binds every pin in repair, the partitions' inputs too, whose timing views set no limit on their
+# pins. Without it repair left the reset net into the partitions at 438 ps at this estimate (r15's first try).
+set_max_transition 320 [current_design]
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 35 -cap_margin 20
 set_case_analysis 0 [get_ports test_mode]
-# Repair passes over the nets into the partitions, whose timing views set no slew limit on their pins; a limit
-# set on the design did not reach it either (r14). In r13's first route the scan input nets to the far
-# partitions' first chains ran some 205 um on M2 along the upper row's pin edge behind one BUFx4, and
-# u_beam[4]/scan_in[0] read 566 ps at this estimate and 342 ps after extraction, over the kit's 320 ps.
+# Even so, repair passed over the scan input nets to the far partitions' first chains, which run some 205 um on
+# M2 along the upper row's pin edge behind one BUFx4 (r14: u_beam[5]/scan_in[0] 469 ps and u_beam[0]/scan_in[0]
+# 450 ps here; in r13, u_beam[4]/scan_in[0] read 566 ps here and 342 ps after extraction).
 estimate_parasitics -global_routing
 buffer_partition_inputs 320
 unset_dont_use $slvt_cells
