@@ -11,10 +11,12 @@ moves the south exit of the recording bus from 0.3 W to 0.7 W and tightens
 the ingress and egress budgets. Its other pins, its clock trees and its
 partitions are the base's.
 
-The base gives ``SIGNOFF PASS`` at both levels from one clean rebuild (run
-r12), with +37.8 ps of setup at SS and +4.0 ps of hold at FF at the top.
-Two recording outputs miss the kit's 320 ps slew at their pins (section
-Known weaknesses). Revision B is not signed off.
+The base gave ``SIGNOFF PASS`` at both levels from one clean rebuild (run
+r12), with +37.8 ps of setup at SS and +4.0 ps of hold at FF at the top,
+but two recording outputs missed the kit's 320 ps slew at their pins. The
+flow has since been changed (runs r13 to r15, section Known weaknesses):
+r14's layout meets the slew limit at every port and cell pin, and has no
+sign-off verdict yet. Revision B is not signed off.
 
 Hand-off views
 --------------
@@ -66,31 +68,36 @@ within the spine (y 129.55 to 159.55 um). From south to north they run
 ``in_valid``, ``in_type``, ``in_beam``, ``in_data`` and ``in_ready``, and
 ``out_valid``, ``out_type``, ``out_beam``, ``out_last``, ``out_data`` and
 ``out_ready``. The recording bus crosses the block from north to south on
-M7, valid bit first from the west. It takes four M7 tracks (0.256 um) a
-pin, which makes each side about 66 um wide, and no pin lies within 0.3 um
-of an M7 strap or inside a channel. The clocks and resets enter on the
+M7, valid bit first from the west. Each pin takes four of the free M7
+tracks, counted outward from the bus's centre, where a free track lies
+0.3 um or more from an M7 strap pair and outside the channels and the
+closed strips inside the partitions' side edges; each side is about 86 um
+wide. The clocks and resets enter on the
 north edge and the test pins sit on the south edge, all on M5 over the west
 channel between partitions (x 190.3 to 196.0 um, about W / 3), west to east
-in the order listed. Positions are those of the r11 and r12 layouts, from the
-south-west corner. The budgets are maximum delays in ps, and the last
-column gives r12's flat timing on the final layout against the base budgets
-(setup at SS, hold at FF, in ps).
+in the order listed. Positions are those of the flow since r13 (r13 and
+r14 layouts), from the south-west corner. The budgets are maximum delays in
+ps, and the last column gives r14's flat timing on its final layout, with
+sign-off's extraction, against the base budgets (setup at SS, hold at FF,
+in ps). r14 has no sign-off verdict (section Known weaknesses); r12, the
+last base signed off, had the pins of r12 and the slacks of its run
+record.
 
 =================  =======  =================  ====  =====  ===============  ==============================
-interface          edge     position (um)      base  rev B  r12 slack        ports
+interface          edge     position (um)      base  rev B  r14 slack        ports
 =================  =======  =================  ====  =====  ===============  ==============================
-ingress in         west     y 131.5 to 157.2   375   458    +110.5 / +7.7    ``in_valid``, ``in_type[1:0]``,
+ingress in         west     y 131.5 to 157.2   375   458    +121.0 / +3.9    ``in_valid``, ``in_type[1:0]``,
                                                                              ``in_beam[2:0]``, ``in_data[63:0]``
-ingress out        west     y 157.5            375   458    +181.9 / +97.5   ``in_ready``
-egress in          east     y 157.5            333   417    +113.0 / +20.8   ``out_ready``
-egress out         east     y 131.5 to 157.2   333   417    +201.6 / +48.7   ``out_valid``, ``out_type[1:0]``,
+ingress out        west     y 157.5            375   458    +194.9 / +88.1   ``in_ready``
+egress in          east     y 157.5            333   417    +116.5 / +22.4   ``out_ready``
+egress out         east     y 131.5 to 157.2   333   417    +156.7 / +52.5   ``out_valid``, ``out_type[1:0]``,
                                                                              ``out_beam[2:0]``, ``out_last``,
                                                                              ``out_data[63:0]``
-recording in       north    x 140.6 to 206.4   500   500    +220.9 / +4.0    ``rec_in_valid``,
+recording in       north    x 133.6 to 220.2   500   500    +233.0 / +3.1    ``rec_in_valid``,
                                                                              ``rec_in_data[255:0]``
-recording out      south    x 140.6 to 206.4   500   500    +156.9 / +72.0   ``rec_out_valid``,
+recording out      south    x 133.6 to 220.2   500   500    +152.3 / +70.2   ``rec_out_valid``,
                             (0.3 W), rev B                                   ``rec_out_data[255:0]``
-                            centred at 404.8
+                            358.8 to 444.4
                             (0.7 W)
 clocks, resets     north    x 192.3 to 195.0                                 ``clk_rec``, ``rst_rec_n``,
                                                                              ``rst_core_n``, ``clk_core``
@@ -104,9 +111,9 @@ those of chains 8 and 9, which count against ``clk_rec``. Every minimum
 delay is 0, so hold is checked against data that changes at the clock
 edge. Both modes drive every input with a ``BUFx4_ASAP7_75t_L`` and load
 every output with 8 fF, as sign-off's port check does. With that load the
-worst output slew at SS is 365.5 ps (``rec_out_data[89]``) against the
-kit's 320 ps, and 2 of the 339 outputs are over (r12, section Known
-weaknesses). Every recording
+worst output slew at SS is 242.3 ps (``scan_out[2]``) against the kit's
+320 ps, and no output and no cell pin of either level is over (r14, flat;
+r12 had two recording outputs at 321.2 and 365.5 ps). Every recording
 output has a BUFx12f port buffer.
 
 The budgets count from the mean clock arrival at the top's registers, not
@@ -259,17 +266,23 @@ LVS treat it as a black box, and the chip must merge the real macro.
 Known weaknesses
 ----------------
 
-- Two recording outputs miss the kit's 320 ps slew at SS with 8 fF:
-  ``rec_out_data[89]`` (365.5 ps) and ``rec_out_data[147]`` (321.2 ps),
-  since they run down the lower west channel on M5 (r12). A chip load
-  under 8 fF or a receiver that accepts that slew is needed until the top
-  is routed again.
+- The flow changed after the last signed-off base (r12): the recording
+  pins take four free M7 tracks each, the lower channels' M5 is closed to
+  global routing (r13), and long nets into a partition input get a buffer
+  halfway (r15). r14, the layout whose figures stand above, meets the slew
+  limit everywhere in flat timing, but its sign-off was stopped in its DRC
+  and gave no verdict; r15 has not been routed yet. Until a base of this
+  flow signs off, r12 (with its two recording outputs at 321.2 and
+  365.5 ps) is the signed-off one.
 - Revision B has no routed database yet. Its ECO stage on r12's base
   touched 1,122 instances (4.2% of the base) with +35.1 ps on the
   ``in_*`` inputs at global route, and its detailed route was stopped
   in its third pass (676 markers after the second).
-- The thinnest ingress path keeps +110.5 ps in the base (r12), which leaves
-  about 27 ps once revision B takes its 83 ps.
+- The thinnest ingress path keeps +121.0 ps in the base (r14, flat), which
+  leaves about 38 ps once revision B takes its 83 ps.
+- Hold at FF is thin at the top's partition inputs and recording inputs:
+  +1.9 ps flat in r14, +3.1 ps at ``u_rec_pass.stage1_data[25]_reg/D``,
+  which the post-route ECO could not lift to its 4 ps target.
 - The port registers have no clock tap of their own. Each port path
   carries 5% of both insertions, about 80 ps of setup at SS (the plan,
   section Clocks, resets and scan).
@@ -277,7 +290,8 @@ Known weaknesses
   up to 8 ps less hold at a partition input than the top with the
   partition's view (r09).
 - ``make signoff-base`` has run from a fresh clone (r12); the full ``make
-  signoff`` with revision B has not.
+  signoff`` with revision B has not finished (the release build of r15 had
+  signed off the partition and was routing the top when this was written).
 - The flow's SDCs need the sign-off installation's ``/opt/signoff/sdc.tcl``,
   and revision B's functional SDC sources ``constraints/pce_top_func.sdc``
   by its repository path. The SDCs in the views stand alone: each is

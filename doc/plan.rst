@@ -783,6 +783,17 @@ no overflow, and the worst estimated output slew fell from 264 to 197 ps.
 Only full closures are set: a region adjustment of 0.8 on M5, on top of
 the layer's own 0.25, gave the router 22 times the layer's resources.
 
+Repair at global route does not see a partition's input pins, whose
+timing views set no slew limit. The scan input nets to the far
+partitions' first chains run some 200 um along the spine behind one BUFx4,
+and in r13, on M2, ``u_beam[4]/scan_in[0]`` came out at 342 ps after
+extraction; flat timing now checks every cell pin of both levels against
+the kit's limit. A limit set on the design reached some of those nets in
+repair (the reset net into the partitions) but not the scan inputs (r14).
+Since r15 every net into a partition input that reads over 320 ps at the
+global routes' estimate, which reads high on them (566 ps where extraction
+read 342), gets a BUFx4 halfway along it in the spine.
+
 A post-route ECO then works on the extracted routes
 (``flow/top_eco_find.tcl``, ``flow/top_eco.tcl``) and changes no wire: a
 cell only moves to another flavour of the same layout (R, L, SL). Every

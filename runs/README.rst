@@ -152,3 +152,23 @@ parasitics and propagated clocks, and hold is read at the fast corner.
      - 0
      - 26,460
      - 167,176 (die)
+   * - r13
+     - ``pce_top``
+     - synthesis to GDS again (recording pins four free tracks apart, lower channels' M5 closed); flat timing, sign-off stopped after extraction
+     - +20.5 (flat)
+     - 0
+     - +10.0 (flat, SS)
+     - 0
+     - 0 (router)
+     - 26,929
+     - 167,176 (die)
+   * - r14
+     - ``pce_top``
+     - global route to GDS again (slew limit set for repair); own checks pass; sign-off stopped in its DRC, no verdict
+     - +20.5 (flat)
+     - 0
+     - +1.9 (flat, FF)
+     - 0
+     - 0 (router)
+     - 26,938
+     - 167,176 (die)

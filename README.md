@@ -10,20 +10,25 @@ one top, `pce_top`, holding six copies of one hardened partition,
 `pce_beam`, with sixteen 256x32 SRAMs each (96 in all), plus the 256-bit
 recording bus that crosses the block on its own 1.0 GHz clock.
 
-![pce_top routed (r12): the six partitions outlined, the top's own cells in the spine by kind, the pins by interface, and a strip of the spine enlarged](runs/r12_top.png)
+![pce_top routed (r14): the six partitions outlined, the top's own cells in the spine by kind, the pins by interface, and a strip of the spine enlarged](runs/r14_top.png)
 
-Both levels of the base give **`SIGNOFF PASS`**, from one `make
-signoff-base` on a fresh clone with an empty `build/` (run r12): `pce_beam`
-with 29 checks passing, and `pce_top` with 30, DRC, LVS and IR among them
-(+37.8 ps of setup at SS, +4.0 ps of hold at FF, 1.85% IR drop). r12 closed
-the ten M7 tracks inside each side edge of every partition to the top's
-routing, which removed r11's two shorts. One of the project's own checks
-fails on that layout: two recording outputs reach their pins with 365.5
+Both levels of the base gave **`SIGNOFF PASS`** from one `make
+signoff-base` on a fresh clone with an empty `build/` (run r12):
+`pce_beam` with 29 checks passing, and `pce_top` with 30, DRC, LVS and IR
+among them (+37.8 ps of setup at SS, +4.0 ps of hold at FF, 1.85% IR
+drop). On that layout two recording outputs reached their pins with 365.5
 and 321.2 ps of slew at SS, over the kit's 320 ps, which sign-off's slew
-check does not judge at ports. Revision B is not signed off. The figures
-below come from the flow of commit 70e6b92 (later commits change
-documents, views and make targets only) and name the run that made each.
-What is open is listed at the end.
+check does not judge at ports. The top's flow has since changed (runs r13
+to r15): the recording pins take four free M7 tracks each and the lower
+channels' M5 is closed to global routing, so that no recording output runs
+down a channel (r13), and a long net into a partition input gets a buffer
+halfway (r15). r14's layout meets the slew limit at every port and every
+cell pin of both levels in flat timing (worst output 242.3 ps), but its
+sign-off was stopped in its DRC and gave no verdict, so the base signed
+off is still r12's. The release build (a fresh clone's `make signoff`, the
+flow of r15) has signed off the partition again (`SIGNOFF PASS pce_beam`)
+and was routing the top. Revision B is not signed off. Each figure below
+names the run that made it; what is open is listed at the end.
 
 ## Targets and results
 
@@ -34,12 +39,12 @@ What is open is listed at the end.
 | clk_core, slow corner with OCV | 1.2 GHz, slack within 5% of the period (-42 ps) at placement | `pce_beam` -3.7 ps, `pce_top` -0.6 ps (ideal clocks) | r05 |
 | clk_core setup, routed `pce_beam`, SS | slack at least 0 | +20.5 ps (sign-off) | r07, r12 |
 | hold, routed `pce_beam`, FF | slack at least 0 | +4.0 ps (sign-off) | r07, r12 |
-| clk_core setup, routed `pce_top`, SS | slack at least 0 | +37.8 ps (sign-off) | r12 |
-| hold, routed `pce_top`, FF | slack at least 0 | +4.0 ps (sign-off) | r12 |
-| ingress budget | 375 ps in and out, with 100 ps of slack kept for revision B | +110.5 ps (`in_*` in), +181.9 ps (`in_ready`) at SS, flat timing on the final layout | r12 |
-| egress budget | 333 ps in and out, with 100 ps of slack kept for revision B | +113.0 ps (`out_ready`), +201.6 ps (outputs) at SS, flat timing on the final layout | r12 |
-| recording bus | 500 ps in and out | +220.9 ps in, +156.9 ps out at SS, flat timing on the final layout | r12 |
-| output ports' slew at SS | the kit's 320 ps with the specified 8 fF | **missed**: worst 365.5 ps (`rec_out_data[89]`), 2 of 339 over (own check in `make check-flat-timing`); r11 had 300.3 ps and none over | r12 |
+| clk_core setup, routed `pce_top`, SS | slack at least 0 | +37.8 ps (sign-off); r14 flat +20.5 ps (the partition's worst path), no sign-off verdict | r12, r14 |
+| hold, routed `pce_top`, FF | slack at least 0 | +4.0 ps (sign-off); r14 flat +1.9 ps | r12, r14 |
+| ingress budget | 375 ps in and out, with 100 ps of slack kept for revision B | +110.5 ps (`in_*` in), +181.9 ps (`in_ready`) at SS, flat timing on the final layout; r14: +121.0 and +194.9 ps | r12, r14 |
+| egress budget | 333 ps in and out, with 100 ps of slack kept for revision B | +113.0 ps (`out_ready`), +201.6 ps (outputs) at SS, flat timing on the final layout; r14: +116.5 and +156.7 ps | r12, r14 |
+| recording bus | 500 ps in and out | +220.9 ps in, +156.9 ps out at SS, flat timing on the final layout; r14: +233.0 and +152.3 ps | r12, r14 |
+| output ports' slew at SS | the kit's 320 ps with the specified 8 fF | r14: worst 242.3 ps (`scan_out[2]`), 0 of 339 over, and no cell pin of either level over (own check, flat, in `make check-flat-timing`); r12, the base signed off: **missed**, 365.5 ps (`rec_out_data[89]`), 2 over | r14, r12 |
 | partition ports | 180 ps in and out | +416.2 ps worst | r05 |
 | SLVT share | at most 28% | 0.25% routed `pce_beam` (125 cells), 0.43% routed `pce_top` (114 cells), own check | r12 |
 | scan shift through every chain | pattern through each chain | routed `pce_beam`: 4 chains pass; routed `pce_top`: 10 chains pass (a partition as one flop a chain), partition chains and tails traced | r12 |
@@ -54,8 +59,10 @@ What is open is listed at the end.
 
 The r12 figures are sign-off's on the clean rebuild, on extracted
 parasitics with propagated clocks, except the port paths and slews, which
-come from `make check-flat-timing`. The partition of r12 is r07's again:
-its DEF and timing views hash equal. The r05 figures rest on ideal clocks
+come from `make check-flat-timing`. The r14 figures all come from that
+check, on sign-off's extraction of r14's layout; r14 has no sign-off
+verdict. The partition of r12 and r14 is r07's again: its DEF and timing
+views hash equal, and so does the release build's. The r05 figures rest on ideal clocks
 and placement parasitics, so those are estimates. The SRAMs have a typical
 view only (derated by 10%), so every timing figure that involves them is an
 estimate too.
@@ -79,7 +86,11 @@ section RTL freeze).
 
 `make signoff-base` builds both base levels from the RTL to GDS, runs
 sign-off on each, the project's own checks and the hand-off views; `make
-signoff` adds revision B, its sign-off, the ECO checks and its views. `make
+signoff` adds revision B, its sign-off, the ECO checks and its views, with
+revision B's flow beside the top's sign-off. Every stage keeps a content
+stamp, and a sign-off run that passed on unchanged inputs is not run again,
+so a `make signoff` that was stopped goes on from the last stage that
+ended; each step's wall time is kept, a line a run, in `build/times/`. `make
 views` builds the views alone (GDS, LEF, Liberty at SS, TT and FF, netlist,
 SPEF, SDC of each mode, in `build/views/`; the integration notes list
 them), and `make stage-times` lists the wall time of every stage that ran.
@@ -111,24 +122,26 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
 
 ## Open items
 
-- Output port slew (r12): `rec_out_data[89]` reaches its pin with 365.5 ps
-  and `rec_out_data[147]` with 321.2 ps at SS, over the kit's 320 ps with
-  the specified 8 fF, so `make check-flat-timing` fails (func, slow). Both
-  leave the spine down the lower west channel on M5 (127 um) instead of
-  crossing `u_beam[1]` on M7, the first with 56 um of M4 on top. The M7
-  strips that removed r11's shorts took some M7 next to that channel, and
-  the ECO's faster flavour of their BUFx12f port buffers does not reach
-  (runs/r12_clean_rebuild.rst). Sign-off's slew check does not judge ports.
+- Base sign-off on the current flow: r12 is the last base that signed
+  off, with two recording outputs over the slew limit. r13 and r14 fixed
+  that (runs/r13_recording_exit.rst, runs/r14_partition_inputs.rst); r14's
+  top sign-off was stopped in its DRC, without a verdict, and r15's flow
+  (a buffer halfway along each long net into a partition input) has not
+  routed the top yet.
 - Revision B (the recording exit at 0.7 W, ingress 458 ps, egress 417 ps)
   runs as an ECO on the routed base (`make route-rev-b gds-rev-b`, plan,
   section Revision B). On r12's layout its ECO stage touched 1,122 of the
   base's 26,460 instances (4.2%: 630 added, 257 resized, 235 moved), with
   +35.1 ps on the `in_*` inputs and +36.5 ps on `out_ready` against its
-  budgets at global route. Its detailed route, at low priority beside the clean run,
-  had 676 markers after its second pass and was stopped in its third for
-  this commit, so revision B has no routed database, sign-off or views yet.
+  budgets at global route. Its detailed route on r12 was stopped in its
+  third pass, and it has not run on r14 or r15, so revision B has no
+  routed database, sign-off or views yet; since the base changes, it runs
+  again on the base that signs off.
 - Release 1.0 (`make signoff` with revision B, `signoff run --release`)
-  has not run.
+  has not finished. The release build (fresh clone, empty `build/`, flow
+  of commit d0b776f) rebuilt the partition, hash equal to r07, signed it off
+  (4,862 s at low priority) and was in the top's detailed route when this
+  was written; `make signoff` goes on from there in a later session.
 - Port registers: no clock tap of their own. Their paths keep over 100 ps
   at SS (r12, flat timing), with the flow timing them 100 ps inside their
   budgets up to global route (plan, sections Clocks, resets and scan, and
