@@ -62,6 +62,10 @@ databases, run by hand beside the top's sign-off):
    port paths at FF hold  in_* +3.9, out_ready +22.4, rec_in +3.1, out_* +52.5
    reset-x, SLVT (0.25% / 0.26%), scan shift (4 and 10 chains) and scan trace: pass
    flat clock at SS       clk_core partitions' means within 15.9 ps of the top's (u_beam[4]); clk_rec spread 14.2 ps
+   flat clock at FF       clk_core partitions' means within 11.2 ps of the top's (u_beam[5]); clk_rec spread 11.7 ps
+   hold buffers by class  1,762 at the final stage: scan links 1,125, port inputs 107, register paths 530
+                          (r12: 1,424; 809, 134 and 481)
+   make -k checks         exit 0, 2,246 s
 
 So r14 meets the slew limit at every port and every cell pin, but only
 because one of the three long scan input nets took M6; the other two stay
