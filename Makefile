@@ -234,7 +234,7 @@ SIGNOFF_STEP := $(PYTHON) flow/signoff_step.py
 
 # both base levels to GDS, the partition's sign-off beside the top's flow
 BASE_FLOW = $(call timed,pce_beam_flow,$(MAKE) --no-print-directory route-beam) || status=1; \
-  { $(SIGNOFF_STEP) pce_beam_signoff signoff/pce_beam.toml -j 3 --record & beam=$$!; }; \
+  { $(SIGNOFF_STEP) pce_beam_signoff signoff/pce_beam.toml -j 3 --record $(RELEASE) & beam=$$!; }; \
   $(call timed,pce_top_flow,$(MAKE) --no-print-directory route-top gds-top) || status=1; \
   wait $$beam || status=1
 
@@ -248,14 +248,15 @@ signoff-base:
 	exit $$status
 
 # The release: the base, then revision B's ECO beside the top's sign-off (six jobs), and revision B's sign-off
-# beside the base's own checks and views.
+# beside the base's own checks and views. Its three sign-off runs are release runs (the release bars, nothing open).
+signoff: RELEASE = --release
 signoff:
 	@mkdir -p build/times; status=0; \
 	$(BASE_FLOW); \
-	{ $(SIGNOFF_STEP) pce_top_signoff signoff/pce_top.toml -j 6 --record & top=$$!; }; \
+	{ $(SIGNOFF_STEP) pce_top_signoff signoff/pce_top.toml -j 6 --record $(RELEASE) & top=$$!; }; \
 	$(call timed,rev_b_flow,$(MAKE) --no-print-directory route-rev-b gds-rev-b) || status=1; \
 	wait $$top || status=1; \
-	{ $(SIGNOFF_STEP) rev_b_signoff signoff/pce_top_rev_b.toml -j 8 --record & rev_b=$$!; }; \
+	{ $(SIGNOFF_STEP) rev_b_signoff signoff/pce_top_rev_b.toml -j 8 --record $(RELEASE) & rev_b=$$!; }; \
 	$(call timed,base_checks,$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS)) || status=1; \
 	$(call timed,base_views,$(MAKE) --no-print-directory views-beam views-top) || status=1; \
 	$(MAKE) --no-print-directory -k check-eco check-eco-fails || status=1; \

@@ -4,8 +4,9 @@
 usage: flow/signoff_step.py STEP CONFIG [signoff run options]
 
 The run is left out when its last report passed on the same inputs: every file in the report's own list of input
-hashes, and the configuration with the limits that it includes, hash as they did then. Anything else runs it: no
-report, a report that failed or was cut short, or any changed input. A run left out appends a line saying so to the
+hashes, and the configuration with the limits that it includes, hash as they did then, and a run asked with --release (the release
+bars) counts only a report of a release run. Anything else runs it: no report, a report that failed or was cut
+short, a report of a plain run where a release is asked, or any changed input. A run left out appends a line saying so to the
 step's time file, so that a make signoff that resumes in a later session keeps the time of the run that counted.
 """
 import hashlib
@@ -54,12 +55,15 @@ def out_folder(config, options):
     return Path('build/signoff') / name
 
 
-def current(report, config_record, hashes):
-    """True when the last report passed and none of its inputs changed since"""
+def current(report, config_record, hashes, release=False):
+    """True when the last report passed, as a release run where one is asked, and none of its inputs changed
+    since"""
     if not report.is_file() or not config_record.is_file():
         return False
     data = json.loads(report.read_text())
     if data.get('verdict') != 'PASS' or not data.get('inputs'):
+        return False
+    if release and data.get('release') is not True:
         return False
     if json.loads(config_record.read_text()) != hashes:
         return False
@@ -78,7 +82,7 @@ def main():
     times.mkdir(parents=True, exist_ok=True)
     config_record = out.parent / f'{out.name}.config.json'
     hashes = config_hashes(config)
-    if current(out / 'report.json', config_record, hashes):
+    if current(out / 'report.json', config_record, hashes, '--release' in options):
         with open(times / f'{step}.time', 'a') as handle:
             handle.write(f'{step}: {out}/report.json passed on these inputs, not run again\n')
         print(f'{step}: {out}/report.json passed on these inputs, not run again')

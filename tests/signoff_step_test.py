@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """The rule by which make signoff leaves out a sign-off run (flow/signoff_step.py): only a report that passed, on
 inputs and a configuration that hash as they did, is current. Each case that must run again is a bad input to the
-rule and must come out as not current. The run's folder must be the one that the command writes by default."""
+rule and must come out as not current. A run asked with --release counts only a release run's report. The run's folder must be the one that the command
+writes by default."""
 import hashlib
 import json
 import os
@@ -32,19 +33,23 @@ def main():
         report.parent.mkdir()
         record = Path('out.config.json')
 
-        def write(verdict):
+        def write(verdict, release=False):
             digest = hashlib.sha256(b'layout').hexdigest()
-            report.write_text(json.dumps({'verdict': verdict, 'inputs': {'final.odb': digest}}))
+            report.write_text(json.dumps({'verdict': verdict, 'release': release, 'inputs': {'final.odb': digest}}))
             record.write_text(json.dumps(signoff_step.config_hashes('run.toml')))
 
-        def expect(label, wanted):
-            got = signoff_step.current(report, record, signoff_step.config_hashes('run.toml'))
+        def expect(label, wanted, release=False):
+            got = signoff_step.current(report, record, signoff_step.config_hashes('run.toml'), release)
             print(f"{'pass' if got == wanted else 'FAIL'} {label}: current {got}, expected {wanted}")
             if got != wanted:
                 failures.append(label)
 
         write('PASS')
         expect('unchanged inputs after a pass', True)
+        expect('a plain run\'s pass where a release is asked', False, release=True)
+        write('PASS', release=True)
+        expect('a release run\'s pass where a release is asked', True, release=True)
+        expect('a release run\'s pass where a plain run is asked', True)
         write('FAIL')
         expect('a failed report', False)
         write('PASS')
@@ -60,9 +65,9 @@ def main():
         report.unlink()
         expect('no report', False)
     if failures:
-        print(f'FAIL signoff_step: {len(failures)} of 9 cases')
+        print(f'FAIL signoff_step: {len(failures)} of 12 cases')
         return 1
-    print('PASS signoff_step: 9 cases')
+    print('PASS signoff_step: 12 cases')
     return 0
 
 
