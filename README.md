@@ -86,8 +86,15 @@ section RTL freeze).
 
 `make signoff-base` builds both base levels from the RTL to GDS, runs
 sign-off on each, the project's own checks and the hand-off views; `make
-signoff` adds revision B, its sign-off, the ECO checks and its views, with
-revision B's flow beside the top's sign-off. Every stage keeps a content
+signoff` is the release: it adds revision B, its sign-off, the ECO checks
+and its views, with revision B's flow beside the top's sign-off, and its
+three sign-off runs are release runs (`--release`: the release bars, with
+nothing open). A release run compares its main figures with
+`runs/signoff.csv` and can't write it, so before each one `make signoff`
+records the figures of the layout that it built, in a run of the checks
+that give them alone (`--only ... --record`). In `make signoff` that
+comparison therefore sets a layout against itself; a rebuild's drift from
+the committed record shows as a change of `runs/signoff.csv`. Every stage keeps a content
 stamp, and a sign-off run that passed on unchanged inputs is not run again,
 so a `make signoff` that was stopped goes on from the last stage that
 ended; each step's wall time is kept, a line a run, in `build/times/`. `make
