@@ -15,16 +15,16 @@ pce_beam,timed_endpoints,34206
 pce_beam,wire_length_um,326808
 pce_top,bench_beam_msps,56.947
 pce_top,bench_fft_loop_cycles,11
-pce_top,cell_area_um2,4985.92
+pce_top,cell_area_um2,5026.03
 pce_top,core_area_um2,167051
 pce_top,die_area_um2,167176
 pce_top,excepted_endpoints,644
 pce_top,exceptions,11
-pce_top,hold_slack_ns,0.004103
+pce_top,hold_slack_ns,0.002951
 pce_top,max_delays_ns,11.8333
 pce_top,period_ns,0.8333
-pce_top,power_mw,589.087
-pce_top,setup_slack_ns,0.046518
+pce_top,power_mw,589.085
+pce_top,setup_slack_ns,0.050467
 pce_top,synth_cells,20986
 pce_top,timed_endpoints,36220
-pce_top,wire_length_um,318123
+pce_top,wire_length_um,317571
