@@ -11,12 +11,11 @@ moves the south exit of the recording bus from 0.3 W to 0.7 W and tightens
 the ingress and egress budgets. Its other pins, its clock trees and its
 partitions are the base's.
 
-The base gave ``SIGNOFF PASS`` at both levels from one clean rebuild (run
-r12), with +37.8 ps of setup at SS and +4.0 ps of hold at FF at the top,
-but two recording outputs missed the kit's 320 ps slew at their pins. The
-flow has since been changed (runs r13 to r15, section Known weaknesses):
-r14's layout meets the slew limit at every port and cell pin, and has no
-sign-off verdict yet. Revision B is not signed off.
+The base gave ``SIGNOFF PASS`` at both levels in release runs of the
+release build (run r15, ``make signoff`` from a fresh clone), with +50.5 ps
+of setup at SS and +2.95 ps of hold at FF at the top, and no output port
+or cell pin of either level over the kit's 320 ps slew in flat timing.
+Revision B is not signed off.
 
 Hand-off views
 --------------
@@ -75,27 +74,25 @@ closed strips inside the partitions' side edges; each side is about 86 um
 wide. The clocks and resets enter on the
 north edge and the test pins sit on the south edge, all on M5 over the west
 channel between partitions (x 190.3 to 196.0 um, about W / 3), west to east
-in the order listed. Positions are those of the flow since r13 (r13 and
-r14 layouts), from the south-west corner. The budgets are maximum delays in
-ps, and the last column gives r14's flat timing on its final layout, with
-sign-off's extraction, against the base budgets (setup at SS, hold at FF,
-in ps). r14 has no sign-off verdict (section Known weaknesses); r12, the
-last base signed off, had the pins of r12 and the slacks of its run
-record.
+in the order listed. Positions are those of the flow since r13 (the r13
+to r15 layouts), from the south-west corner. The budgets are maximum
+delays in ps, and the last column gives the flat timing of r15, the
+release build's base, on its final layout with sign-off's extraction,
+against the base budgets (setup at SS, hold at FF, in ps).
 
 =================  =======  =================  ====  =====  ===============  ==============================
-interface          edge     position (um)      base  rev B  r14 slack        ports
+interface          edge     position (um)      base  rev B  r15 slack        ports
 =================  =======  =================  ====  =====  ===============  ==============================
-ingress in         west     y 131.5 to 157.2   375   458    +121.0 / +3.9    ``in_valid``, ``in_type[1:0]``,
+ingress in         west     y 131.5 to 157.2   375   458    +119.0 / +4.5    ``in_valid``, ``in_type[1:0]``,
                                                                              ``in_beam[2:0]``, ``in_data[63:0]``
-ingress out        west     y 157.5            375   458    +194.9 / +88.1   ``in_ready``
-egress in          east     y 157.5            333   417    +116.5 / +22.4   ``out_ready``
-egress out         east     y 131.5 to 157.2   333   417    +156.7 / +52.5   ``out_valid``, ``out_type[1:0]``,
+ingress out        west     y 157.5            375   458    +188.1 / +92.9   ``in_ready``
+egress in          east     y 157.5            333   417    +112.5 / +23.6   ``out_ready``
+egress out         east     y 131.5 to 157.2   333   417    +162.4 / +51.3   ``out_valid``, ``out_type[1:0]``,
                                                                              ``out_beam[2:0]``, ``out_last``,
                                                                              ``out_data[63:0]``
-recording in       north    x 133.6 to 220.2   500   500    +233.0 / +3.1    ``rec_in_valid``,
+recording in       north    x 133.6 to 220.2   500   500    +232.9 / +3.0    ``rec_in_valid``,
                                                                              ``rec_in_data[255:0]``
-recording out      south    x 133.6 to 220.2   500   500    +152.3 / +70.2   ``rec_out_valid``,
+recording out      south    x 133.6 to 220.2   500   500    +152.8 / +69.9   ``rec_out_valid``,
                             (0.3 W), rev B                                   ``rec_out_data[255:0]``
                             358.8 to 444.4
                             (0.7 W)
@@ -111,8 +108,8 @@ those of chains 8 and 9, which count against ``clk_rec``. Every minimum
 delay is 0, so hold is checked against data that changes at the clock
 edge. Both modes drive every input with a ``BUFx4_ASAP7_75t_L`` and load
 every output with 8 fF, as sign-off's port check does. With that load the
-worst output slew at SS is 242.3 ps (``scan_out[2]``) against the kit's
-320 ps, and no output and no cell pin of either level is over (r14, flat;
+worst output slew at SS is 242.2 ps (``scan_out[2]``) against the kit's
+320 ps, and no output and no cell pin of either level is over (r15, flat;
 r12 had two recording outputs at 321.2 and 365.5 ps). Every recording
 output has a BUFx12f port buffer.
 
@@ -208,15 +205,15 @@ may take 1.0%, measured from its pins, and the top 2.0%, from the feed
 points to the partition pins.
 
 ====  ===============  =========  =====  =====
-rail  partition (r07)  top (r12)  sum    limit
+rail  partition (r15)  top (r15)  sum    limit
 ====  ===============  =========  =====  =====
 VDD   0.90%            1.78%      2.68%  3%
 VSS   0.84%            1.85%      2.69%  3%
 ====  ===============  =========  =====  =====
 
 Sign-off's power at the typical corner with the ``workload`` activity of
-the testbench is 96.4 mW for the partition (r07) and 589.1 mW for the top
-(r12), in which each partition counts with its own 96.4 mW (578.4 mW for
+the testbench is 96.4 mW for the partition and 589.1 mW for the top
+(r15, as in r07 and r12), in which each partition counts with its own 96.4 mW (578.4 mW for
 all six). Each SRAM is taken as 1.5 mW.
 
 Scan and test mode
@@ -266,32 +263,26 @@ LVS treat it as a black box, and the chip must merge the real macro.
 Known weaknesses
 ----------------
 
-- The flow changed after the last signed-off base (r12): the recording
-  pins take four free M7 tracks each, the lower channels' M5 is closed to
-  global routing (r13), and long nets into a partition input get a buffer
-  halfway (r15). r14, the layout whose figures stand above, meets the slew
-  limit everywhere in flat timing, but its sign-off was stopped in its DRC
-  and gave no verdict; r15 has not been routed yet. Until a base of this
-  flow signs off, r12 (with its two recording outputs at 321.2 and
-  365.5 ps) is the signed-off one.
-- Revision B has no routed database yet. Its ECO stage on r12's base
-  touched 1,122 instances (4.2% of the base) with +35.1 ps on the
-  ``in_*`` inputs at global route, and its detailed route was stopped
-  in its third pass (676 markers after the second).
-- The thinnest ingress path keeps +121.0 ps in the base (r14, flat), which
-  leaves about 38 ps once revision B takes its 83 ps.
-- Hold at FF is thin at the top's partition inputs and recording inputs:
-  +1.9 ps flat in r14, +3.1 ps at ``u_rec_pass.stage1_data[25]_reg/D``,
-  which the post-route ECO could not lift to its 4 ps target.
+- Revision B has no sign-off yet. On the release build's base (r15) its
+  ECO stage touched 1,088 instances (4.0% of the base) with +35.1 ps on
+  the ``in_*`` inputs at global route; its first detailed route stopped
+  with DRT-1231 on two untouched flops' scan-enable pins, and the route
+  stage now routes those nets anew and tries again (runs/r15 record,
+  which gives the state of its route, checks and views).
+- The thinnest ingress path keeps +119.0 ps in the base (r15, flat), which
+  leaves about 36 ps once revision B takes its 83 ps.
+- Hold at FF is thin at the top's recording inputs: +2.95 ps at sign-off
+  and +3.0 ps flat at ``u_rec_pass.stage1_data[25]_reg/D`` (r15), which
+  the post-route ECO could not lift to its 4 ps target; the ingress inputs
+  keep +5.1 ps flat.
 - The port registers have no clock tap of their own. Each port path
   carries 5% of both insertions, about 80 ps of setup at SS (the plan,
   section Clocks, resets and scan).
 - The partition keeps only 4.0 ps of hold at FF (r07), and flat timing read
   up to 8 ps less hold at a partition input than the top with the
   partition's view (r09).
-- ``make signoff-base`` has run from a fresh clone (r12); the full ``make
-  signoff`` with revision B has not finished (the release build of r15 had
-  signed off the partition and was routing the top when this was written).
+- ``make signoff`` from a fresh clone (r15) signed off both base levels
+  in release runs; revision B's part had not ended when this was written.
 - The flow's SDCs need the sign-off installation's ``/opt/signoff/sdc.tcl``,
   and revision B's functional SDC sources ``constraints/pce_top_func.sdc``
   by its repository path. The SDCs in the views stand alone: each is
@@ -314,7 +305,8 @@ gds-top``), then runs the top's sign-off, the project's own checks and
 ``views-beam views-top``. ``make signoff`` runs all of that, then ``make
 route-rev-b gds-rev-b`` on the base's final database, revision B's
 sign-off, the ECO checks, revision B's flat timing, flat clock and scan
-checks, and ``views-rev-b``. ``make views`` builds the views and whatever
+checks, and ``views-rev-b``. Its three sign-off runs are release runs, each
+after a run that records the figures that the release run compares with. ``make views`` builds the views and whatever
 they lack, and ``make stage-times`` lists the wall time of every stage that
 ran.
 
@@ -328,7 +320,13 @@ top flow, synthesis to GDS                                 134 minutes         r
 of which the top's detailed route, twelve threads          99 minutes          r12
 top sign-off, fourteen jobs, drc the last check to end     62 minutes          r12
 each Liberty view of the top, each SDC view                about 2 minutes     r12
+partition release run, three jobs, beside the top's route  64 minutes          r15
+top's detailed route, twelve threads                       91 minutes          r15
+top release run, six jobs, beside revision B's route       148 minutes         r15
+own checks of the base (``make -k checks``)                54 minutes          r15
+views of both base levels                                  10 minutes          r15
+revision B's ECO stage                                     11 minutes          r15
 =========================================================  ==================  ====
 
-The run record of r12 lists every stage. No record gives the time of
-revision B's stages yet.
+The run records of r12 and r15 list every stage. Revision B's detailed
+route has not ended in any run (r15 record).

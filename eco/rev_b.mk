@@ -20,26 +20,13 @@ $(REV_B)/eco.stamp: FORCE | $(TOP)/final.odb
 $(REV_B)/groute.odb: $(REV_B)/eco.stamp
 	$(call rev_b,eco/rev_b.tcl,eco)
 
-# detailed route and final stage of the base, on the ECO's database. Where the router stops on a pin without an
-# access point (DRT-1231), the pins that it names have their nets' wires destroyed and the route starts again, up
-# to REV_B_ROUTE_TRIES times; each try's log is kept.
-REV_B_ROUTE_TRIES := 4
+# detailed route and final stage of the base, on the ECO's database, with every net routed again from its global
+# route (eco/rev_b_route.tcl gives the reason)
 $(REV_B)/route.stamp: FORCE | $(REV_B)/groute.odb
 	@$(STAMP) $@ $(REV_B)/groute.odb eco/rev_b_route.tcl flow/top_route.tcl $(TOP_BACKEND_INPUTS)
 
 $(REV_B)/route.odb: $(REV_B)/route.stamp
-	@echo "== pce_top_rev_b route"
-	@rm -f $(REV_B)/route_unwire.txt $(REV_B)/route_try_*.log; start=$$SECONDS; try=1; \
-	while true; do \
-	  if DESIGN=pce_top OUT=$(REV_B) BASE=$(TOP) openroad -no_splash -exit eco/rev_b_route.tcl \
-	    >$(REV_B)/route.log 2>&1; then break; fi; \
-	  cp $(REV_B)/route.log $(REV_B)/route_try_$$try.log; \
-	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(REV_B)/route.log); \
-	  if [ -z "$$pins" ] || [ $$try -ge $(REV_B_ROUTE_TRIES) ]; then tail -25 $(REV_B)/route.log; exit 1; fi; \
-	  echo "route try $$try stopped on DRT-1231 at:" $$(echo "$$pins" | tr "\n" " "); \
-	  printf "%s\n" "$$pins" >>$(REV_B)/route_unwire.txt; try=$$((try + 1)); \
-	done; \
-	echo "route $$((SECONDS - start)) s, $$try tries" >$(REV_B)/route.time
+	$(call rev_b,eco/rev_b_route.tcl,route)
 
 # the base's post-route ECO, on revision B's routes and constraints
 $(REV_B)/eco_find.stamp: FORCE | $(REV_B)/route.odb

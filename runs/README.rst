@@ -172,3 +172,13 @@ parasitics and propagated clocks, and hold is read at the fast corner.
      - 0 (router)
      - 26,938
      - 167,176 (die)
+   * - r15
+     - both
+     - release build (``make signoff``, fresh clone): ``pce_beam`` and ``pce_top`` SIGNOFF PASS in release runs, own checks pass; revision B's detailed route stopped three times (DRT-1231), no routed database
+     - +50.5
+     - 0
+     - +2.95 (FF)
+     - 0
+     - 0
+     - 26,941
+     - 167,176 (die)

@@ -10,62 +10,71 @@ one top, `pce_top`, holding six copies of one hardened partition,
 `pce_beam`, with sixteen 256x32 SRAMs each (96 in all), plus the 256-bit
 recording bus that crosses the block on its own 1.0 GHz clock.
 
-![pce_top routed (r14): the six partitions outlined, the top's own cells in the spine by kind, the pins by interface, and a strip of the spine enlarged](runs/r14_top.png)
+![pce_top routed (r15, the release build): the six partitions outlined, the top's own cells in the spine by kind, the pins by interface, and a strip of the spine enlarged](runs/r15_top.png)
 
-Both levels of the base gave **`SIGNOFF PASS`** from one `make
-signoff-base` on a fresh clone with an empty `build/` (run r12):
-`pce_beam` with 29 checks passing, and `pce_top` with 30, DRC, LVS and IR
-among them (+37.8 ps of setup at SS, +4.0 ps of hold at FF, 1.85% IR
-drop). On that layout two recording outputs reached their pins with 365.5
-and 321.2 ps of slew at SS, over the kit's 320 ps, which sign-off's slew
-check does not judge at ports. The top's flow has since changed (runs r13
-to r15): the recording pins take four free M7 tracks each and the lower
-channels' M5 is closed to global routing, so that no recording output runs
-down a channel (r13), and a long net into a partition input gets a buffer
-halfway (r15). r14's layout meets the slew limit at every port and every
-cell pin of both levels in flat timing (worst output 242.3 ps), but its
-sign-off was stopped in its DRC and gave no verdict, so the base signed
-off is still r12's. The release build (a fresh clone's `make signoff`, the
-flow of r15) has signed off the partition again (`SIGNOFF PASS pce_beam`)
-and was routing the top. Revision B is not signed off. Each figure below
-names the run that made it; what is open is listed at the end.
+The figures below come from run r15, the release build: `make signoff` in
+a fresh clone with an empty `build/`, on the flow of commit d0b776f, over
+two sessions (runs/r15_release.rst). Both base levels gave **`SIGNOFF
+PASS`** in release runs (`signoff run --release`, nothing open):
+`pce_beam` with 29 checks passing and `pce_top` with 30, DRC, LVS and IR
+among them (+50.5 ps of setup at SS, +2.95 ps of hold at FF, 1.85% IR
+drop), and the project's own checks pass on both (flat timing across the
+levels with no port and no cell pin over the slew limit, scan shift, SLVT
+share, reset, flat clock). Revision B's ECO stage ran on that base,
+but its detailed route stopped three times on a pin without an access
+point (DRT-1231), so revision B has no routed database, sign-off or views
+in this build; its route stage now routes every net again from the
+global routes. Release 1.0 is not named yet: it
+waits for revision B's sign-off and views. What is open is listed
+at the end.
 
 ## Targets and results
 
+### Base (`pce_beam` and `pce_top`)
+
 | target | required | measured | run |
 |---|---|---|---|
-| throughput per beam | 50 MS/s sustained | 56.9 MS/s sustained (offered 57) | bench `workload` |
-| FFT engine loop | at most 11 cycles, odd | 11 | bench `workload` |
-| clk_core, slow corner with OCV | 1.2 GHz, slack within 5% of the period (-42 ps) at placement | `pce_beam` -3.7 ps, `pce_top` -0.6 ps (ideal clocks) | r05 |
-| clk_core setup, routed `pce_beam`, SS | slack at least 0 | +20.5 ps (sign-off) | r07, r12 |
-| hold, routed `pce_beam`, FF | slack at least 0 | +4.0 ps (sign-off) | r07, r12 |
-| clk_core setup, routed `pce_top`, SS | slack at least 0 | +37.8 ps (sign-off); r14 flat +20.5 ps (the partition's worst path), no sign-off verdict | r12, r14 |
-| hold, routed `pce_top`, FF | slack at least 0 | +4.0 ps (sign-off); r14 flat +1.9 ps | r12, r14 |
-| ingress budget | 375 ps in and out, with 100 ps of slack kept for revision B | +110.5 ps (`in_*` in), +181.9 ps (`in_ready`) at SS, flat timing on the final layout; r14: +121.0 and +194.9 ps | r12, r14 |
-| egress budget | 333 ps in and out, with 100 ps of slack kept for revision B | +113.0 ps (`out_ready`), +201.6 ps (outputs) at SS, flat timing on the final layout; r14: +116.5 and +156.7 ps | r12, r14 |
-| recording bus | 500 ps in and out | +220.9 ps in, +156.9 ps out at SS, flat timing on the final layout; r14: +233.0 and +152.3 ps | r12, r14 |
-| output ports' slew at SS | the kit's 320 ps with the specified 8 fF | r14: worst 242.3 ps (`scan_out[2]`), 0 of 339 over, and no cell pin of either level over (own check, flat, in `make check-flat-timing`); r12, the base signed off: **missed**, 365.5 ps (`rec_out_data[89]`), 2 over | r14, r12 |
+| throughput per beam | 50 MS/s sustained | 56.9 MS/s sustained (offered 57) | r15, bench `workload` in sign-off |
+| FFT engine loop | at most 11 cycles, odd | 11 | r15, bench `workload` |
+| clk_core setup, routed `pce_beam`, SS | slack at least 0 | +20.5 ps (sign-off) | r15 (layout hash equal to r07) |
+| hold, routed `pce_beam`, FF | slack at least 0 | +4.0 ps (sign-off) | r15 |
+| clk_core setup, routed `pce_top`, SS | slack at least 0 | +50.5 ps (sign-off); flat across the levels +20.5 ps (the partition's own worst path) | r15 |
+| hold, routed `pce_top`, FF | slack at least 0 | +2.95 ps (sign-off, `rec_in_data[25]`); flat +3.0 ps | r15 |
+| ingress budget | 375 ps in and out, with 100 ps of slack kept for revision B | `in_*` in +119.0 ps, `in_ready` +188.1 ps at SS (flat); sign-off's tables +121.8 and +185.3 ps | r15 |
+| egress budget | 333 ps in and out, with 100 ps of slack kept for revision B | `out_ready` +112.5 ps, outputs +162.4 ps at SS (flat); sign-off's tables +115.4 and +159.6 ps | r15 |
+| recording bus | 500 ps in and out | in +232.9 ps, out +152.8 ps at SS (flat and sign-off's tables) | r15 |
+| output ports' slew at SS | the kit's 320 ps with the specified 8 fF | worst 242.2 ps (`scan_out[2]`), 0 of 339 over, and no cell pin of either level over (own check, flat) | r15 |
 | partition ports | 180 ps in and out | +416.2 ps worst | r05 |
-| SLVT share | at most 28% | 0.25% routed `pce_beam` (125 cells), 0.43% routed `pce_top` (114 cells), own check | r12 |
-| scan shift through every chain | pattern through each chain | routed `pce_beam`: 4 chains pass; routed `pce_top`: 10 chains pass (a partition as one flop a chain), partition chains and tails traced | r12 |
+| SLVT share | at most 28% | 0.25% routed `pce_beam` (125 cells), 0.24% routed `pce_top` (65 cells), own check | r15 |
+| scan shift through every chain | pattern through each chain | routed `pce_beam`: 4 chains pass; routed `pce_top`: 10 chains pass (a partition as one flop a chain), partition chains and tails traced | r15 |
 | partition starting utilization | 52% | 51.71% | r07 (floorplan check) |
 | plain top channels | at most 12 um | 5.65 um | r05 |
-| outlines | frozen: 186.300 x 125.550 um and 578.232 x 289.116 um | 23,390 um2 (sign-off goal) and 167,176 um2 (sign-off goals pass at both levels) | r12 |
-| revision B recording exit | spine route passes at a spine of 32 um at most | passes: no overflow at a 30 um spine (global route) | r04 |
-| static IR drop | 3% per rail (1% partition, 2% top) | `pce_beam` 0.90% VDD, 0.84% VSS; `pce_top` 1.78% VDD, 1.85% VSS, from the SoC's feed points to the partitions' pins (sign-off) | r07, r12 |
-| power | (no target) | `pce_beam` 96.4 mW; `pce_top` 589.1 mW with every partition at its own 96.4 mW (sign-off, typical corner, `workload` activity) | r12 |
-| routing layers | M1-M6 partition, M1-M7 top | `pce_beam` routed on M2-M6, DRC and LVS pass; `pce_top` on M2-M7, router clean, DRC (nothing beyond a stock block's markers, 337 windows) and LVS pass | r12 |
-| size | about 230,000 placed cells; 6 or 8 beams | 6 beams, 280,889 cells at all levels (sign-off's count; 50,572 a partition and 26,460 at the top in the stage reports) | r12 |
+| outlines | frozen: 186.300 x 125.550 um and 578.232 x 289.116 um | 23,390 um2 and 167,176 um2 (sign-off goals pass at both levels) | r15 |
+| static IR drop | 3% per rail (1% partition, 2% top) | `pce_beam` 0.90% VDD, 0.84% VSS; `pce_top` 1.78% VDD, 1.85% VSS, from the SoC's feed points to the partitions' pins (sign-off) | r15 |
+| power | (no target) | `pce_beam` 96.4 mW; `pce_top` 589.1 mW with every partition at its own 96.4 mW (sign-off, typical corner, `workload` activity) | r15 |
+| routing layers | M1-M6 partition, M1-M7 top | `pce_beam` routed on M2-M6, `pce_top` on M2-M7; router clean, DRC and LVS pass (sign-off) | r15 |
+| size | about 230,000 placed cells; 6 or 8 beams | 6 beams, 280,889 cells at all levels (sign-off's count; 50,572 a partition and 26,941 at the top) | r15 |
 
-The r12 figures are sign-off's on the clean rebuild, on extracted
-parasitics with propagated clocks, except the port paths and slews, which
-come from `make check-flat-timing`. The r14 figures all come from that
-check, on sign-off's extraction of r14's layout; r14 has no sign-off
-verdict. The partition of r12 and r14 is r07's again: its DEF and timing
-views hash equal, and so does the release build's. The r05 figures rest on ideal clocks
-and placement parasitics, so those are estimates. The SRAMs have a typical
-view only (derated by 10%), so every timing figure that involves them is an
-estimate too.
+### Revision B (`pce_top_rev_b`, an ECO on the routed base)
+
+| target | required | measured | run |
+|---|---|---|---|
+| recording exit | south exit moved from 0.3 W to 0.7 W, pin order kept | pins at x 358.8 to 444.4 um on M7 (`place_bus_pins`, four free tracks a pin) | r15, ECO stage |
+| ECO size | at most 6% of the base top's instances touched, the recording pipeline flops aside; clock cells and connections as the base's | ECO stage: 1,088 of 26,941 (4.0%: 623 added, 216 resized, 249 moved, none removed); `check-eco` on the final database not run | r15, ECO stage |
+| ingress budget | 458 ps in and out | `in_*` in +35.1 ps, `in_ready` +80.3 ps at SS at the ECO's global route estimate | r15, ECO stage |
+| egress budget | 417 ps in and out | `out_ready` +44.0 ps, outputs +52.2 ps at SS at the estimate | r15, ECO stage |
+| recording bus | 500 ps in and out | in +245.6 ps, out +37.5 ps at SS at the estimate | r15, ECO stage |
+| routed, signed off (`SIGNOFF PASS`, `[frozen]` clock tree, logic, outline and pin order), equivalence, port slews, flat timing both modes and corners, scan shift | as the base, and `signoff run signoff/pce_top_rev_b.toml` passing | **not reached**: the detailed route stopped three times (DRT-1231); no figure | r15 |
+
+The sign-off figures are sign-off's on extracted parasitics with
+propagated clocks; "flat" figures come from `make check-flat-timing`
+(both levels' netlists and sign-off's extraction of each, a session a
+corner and mode), and "sign-off's tables" from
+`scripts/interface_slack.py` on the sign-off run's own timing tables,
+which hold one path an endpoint. The r05 figures rest on ideal clocks and
+placement parasitics, so those are estimates. The SRAMs have a typical
+view only (derated by 10%), so every timing figure that involves them is
+an estimate too.
 
 ## Test command
 
@@ -103,7 +112,12 @@ SPEF, SDC of each mode, in `build/views/`; the integration notes list
 them), and `make stage-times` lists the wall time of every stage that ran.
 In r12, `make signoff-base` on a fresh clone took 5 hours 50 minutes on a
 shared machine (partition 112 minutes, top flow 134, top sign-off 62,
-own checks 37; the views were built after it, from the same layouts).
+own checks 37; the views were built after it, from the same layouts). In
+r15, the release build, the partition took 144 minutes to its views, its
+record and release runs 26 and 64, the top's route 91 (of 97 from route
+to GDS), its record and release runs 11 and 148 at six jobs (DRC 147, beside
+revision B's route), the own checks 54 and the base's views 10
+(runs/r15_release.rst).
 
 ## Tools
 
@@ -129,28 +143,34 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
 
 ## Open items
 
-- Base sign-off on the current flow: r12 is the last base that signed
-  off, with two recording outputs over the slew limit. r13 and r14 fixed
-  that (runs/r13_recording_exit.rst, runs/r14_partition_inputs.rst); r14's
-  top sign-off was stopped in its DRC, without a verdict, and r15's flow
-  (a buffer halfway along each long net into a partition input) has not
-  routed the top yet.
-- Revision B (the recording exit at 0.7 W, ingress 458 ps, egress 417 ps)
-  runs as an ECO on the routed base (`make route-rev-b gds-rev-b`, plan,
-  section Revision B). On r12's layout its ECO stage touched 1,122 of the
-  base's 26,460 instances (4.2%: 630 added, 257 resized, 235 moved), with
-  +35.1 ps on the `in_*` inputs and +36.5 ps on `out_ready` against its
-  budgets at global route. Its detailed route on r12 was stopped in its
-  third pass, and it has not run on r14 or r15, so revision B has no
-  routed database, sign-off or views yet; since the base changes, it runs
-  again on the base that signs off.
-- Release 1.0 (`make signoff` with revision B, `signoff run --release`)
-  has not finished. The release build (fresh clone, empty `build/`, flow
-  of commit d0b776f) rebuilt the partition, hash equal to r07, signed it off
-  (4,862 s at low priority) and was in the top's detailed route when this
-  was written; `make signoff` goes on from there in a later session.
+- Revision B's sign-off. On the release build's base (r15) its ECO stage
+  touched 1,088 of the base's 26,941 instances (623 added, 216 resized,
+  249 moved; 4.0%), with +35.1 ps on the `in_*` inputs, +44.0 ps on
+  `out_ready` and +37.5 ps on the recording outputs against revision B's
+  budgets at the global route's estimate. Its first detailed route
+  stopped with DRT-1231 (no access point) on the scan-enable pins of two
+  flops that the ECO did not touch. Destroying the named pins' nets'
+  wires and routing again (commit f7fc763) moved the stop to another untouched
+  flop's scan-enable pin in the route's third pass, so the stage now
+  destroys every net's wires and routes the whole top again from the
+  global routes (runs/r15_release.rst). Revision B has no routed
+  database, sign-off, own checks or views yet.
+- Release 1.0: not named. `make signoff` ran the base to its release
+  runs; revision B's record and release runs, its own checks (flat
+  timing in both modes at both corners, flat clock, scan shift, the ECO's
+  touched-instance count) and its views have not run to an end
+  (runs/r15_release.rst).
+- `make signoff` was stopped once in this build, after revision B's first
+  route failed, and the steps after it (the base's checks and views,
+  revision B's flow) were run by hand as the make targets that it calls,
+  each timed into `build/times/`; a later `make signoff` goes on from the
+  stamps and the passed reports.
+- Hold at FF is thin at the top: +2.95 ps at sign-off (`rec_in_data[25]`
+  to `u_rec_pass.stage1_data[25]_reg/D`), +3.0 ps flat; the post-route
+  ECO left two recording inputs under its 4 ps target. The top has 1,762
+  hold buffers (r12: 1,424); not studied.
 - Port registers: no clock tap of their own. Their paths keep over 100 ps
-  at SS (r12, flat timing), with the flow timing them 100 ps inside their
+  at SS (r15, flat timing), with the flow timing them 100 ps inside their
   budgets up to global route (plan, sections Clocks, resets and scan, and
   Timing budgets).
 - The scan swap and the stage reports still repeat between the partition's
