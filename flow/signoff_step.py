@@ -5,7 +5,8 @@ usage: flow/signoff_step.py STEP CONFIG [signoff run options]
 
 The run is left out when its last report passed on the same inputs: every file in the report's own list of input
 hashes, and the configuration with the limits that it includes, hash as they did then, and a run asked with --release (the release
-bars) counts only a report of a release run. Anything else runs it: no report, a report that failed or was cut
+bars) counts only a report of a release run. A run of some checks alone (--only) passed when each check that it
+ran passed or had nothing to judge. Anything else runs it: no report, a report that failed or was cut
 short, a report of a plain run where a release is asked, or any changed input. A run left out appends a line saying so to the
 step's time file, so that a make signoff that resumes in a later session keeps the time of the run that counted.
 """
@@ -55,13 +56,21 @@ def out_folder(config, options):
     return Path('build/signoff') / name
 
 
-def current(report, config_record, hashes, release=False):
+def current(report, config_record, hashes, release=False, only=False):
     """True when the last report passed, as a release run where one is asked, and none of its inputs changed
-    since"""
+    since. A run of some checks alone (only, as make signoff's record runs) ends PARTIAL, and counts as passed
+    when every check that it ran passed or had nothing to judge."""
     if not report.is_file() or not config_record.is_file():
         return False
     data = json.loads(report.read_text())
-    if data.get('verdict') != 'PASS' or not data.get('inputs'):
+    if not data.get('inputs'):
+        return False
+    if only:
+        statuses = [check.get('status') for check in data.get('checks', {}).values()]
+        if data.get('verdict') != 'PARTIAL' or 'pass' not in statuses or \
+                any(status not in ('pass', 'n/a') for status in statuses):
+            return False
+    elif data.get('verdict') != 'PASS':
         return False
     if release and data.get('release') is not True:
         return False
@@ -82,7 +91,7 @@ def main():
     times.mkdir(parents=True, exist_ok=True)
     config_record = out.parent / f'{out.name}.config.json'
     hashes = config_hashes(config)
-    if current(out / 'report.json', config_record, hashes, '--release' in options):
+    if current(out / 'report.json', config_record, hashes, '--release' in options, '--only' in options):
         with open(times / f'{step}.time', 'a') as handle:
             handle.write(f'{step}: {out}/report.json passed on these inputs, not run again\n')
         print(f'{step}: {out}/report.json passed on these inputs, not run again')

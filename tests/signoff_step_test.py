@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """The rule by which make signoff leaves out a sign-off run (flow/signoff_step.py): only a report that passed, on
 inputs and a configuration that hash as they did, is current. Each case that must run again is a bad input to the
-rule and must come out as not current. A run asked with --release counts only a release run's report. The run's folder must be the one that the command
+rule and must come out as not current. A run asked with --release counts only a release run's report, and a run of some checks alone (--only) counts
+when each check that it ran passed. The run's folder must be the one that the command
 writes by default."""
 import hashlib
 import json
@@ -33,13 +34,14 @@ def main():
         report.parent.mkdir()
         record = Path('out.config.json')
 
-        def write(verdict, release=False):
+        def write(verdict, release=False, checks=None):
             digest = hashlib.sha256(b'layout').hexdigest()
-            report.write_text(json.dumps({'verdict': verdict, 'release': release, 'inputs': {'final.odb': digest}}))
+            report.write_text(json.dumps({'verdict': verdict, 'release': release, 'inputs': {'final.odb': digest},
+                                          'checks': checks or {'slack': {'status': 'pass'}}}))
             record.write_text(json.dumps(signoff_step.config_hashes('run.toml')))
 
-        def expect(label, wanted, release=False):
-            got = signoff_step.current(report, record, signoff_step.config_hashes('run.toml'), release)
+        def expect(label, wanted, release=False, only=False):
+            got = signoff_step.current(report, record, signoff_step.config_hashes('run.toml'), release, only)
             print(f"{'pass' if got == wanted else 'FAIL'} {label}: current {got}, expected {wanted}")
             if got != wanted:
                 failures.append(label)
@@ -50,6 +52,12 @@ def main():
         write('PASS', release=True)
         expect('a release run\'s pass where a release is asked', True, release=True)
         expect('a release run\'s pass where a plain run is asked', True)
+        write('PARTIAL', checks={'slack': {'status': 'pass'}, 'record': {'status': 'n/a'}})
+        expect('a run of some checks, all passed, asked again', True, only=True)
+        expect('a run of some checks where a whole run is asked', False)
+        write('PARTIAL', checks={'slack': {'status': 'pass'}, 'power': {'status': 'fail'},
+                                 'record': {'status': 'n/a'}})
+        expect('a run of some checks with a failed check', False, only=True)
         write('FAIL')
         expect('a failed report', False)
         write('PASS')
@@ -65,9 +73,9 @@ def main():
         report.unlink()
         expect('no report', False)
     if failures:
-        print(f'FAIL signoff_step: {len(failures)} of 12 cases')
+        print(f'FAIL signoff_step: {len(failures)} of 15 cases')
         return 1
-    print('PASS signoff_step: 12 cases')
+    print('PASS signoff_step: 15 cases')
     return 0
 
 
