@@ -4,11 +4,12 @@
 usage: flow/signoff_step.py STEP CONFIG [signoff run options]
 
 The run is left out when its last report passed on the same inputs: every file in the report's own list of input
-hashes, and the configuration with the limits that it includes, hash as they did then, and a run asked with --release (the release
-bars) counts only a report of a release run. A run of some checks alone (--only) passed when each check that it
-ran passed or had nothing to judge. Anything else runs it: no report, a report that failed or was cut
-short, a report of a plain run where a release is asked, or any changed input. A run left out appends a line saying so to the
-step's time file, so that a make signoff that resumes in a later session keeps the time of the run that counted.
+hashes, and the configuration with the limits that it includes, hash as they did then. A run asked with --release
+(the release bars) counts only a report of a release run, and a run of some checks alone (--only) passed when each
+check that it ran passed or had nothing to judge. Anything else runs it: no report, a report that failed or was
+cut short, a report of a plain run where a release is asked, or any changed input. A run left out appends a line
+saying so to the step's time file, so that a make signoff that resumes in a later session keeps the time of the
+run that counted.
 """
 import hashlib
 import json

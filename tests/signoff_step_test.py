@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """The rule by which make signoff leaves out a sign-off run (flow/signoff_step.py): only a report that passed, on
 inputs and a configuration that hash as they did, is current. Each case that must run again is a bad input to the
-rule and must come out as not current. A run asked with --release counts only a release run's report, and a run of some checks alone (--only) counts
-when each check that it ran passed. The run's folder must be the one that the command
-writes by default."""
+rule and must come out as not current. A run asked with --release counts only a release run's report, and a run of
+some checks alone (--only) counts when each check that it ran passed. The run's folder must be the one that the
+command writes by default."""
 import hashlib
 import json
 import os
