@@ -20,13 +20,12 @@ PASS`** in release runs (`signoff run --release`, nothing open):
 among them (+50.5 ps of setup at SS, +2.95 ps of hold at FF, 1.85% IR
 drop), and the project's own checks pass on both (flat timing across the
 levels with no port and no cell pin over the slew limit, scan shift, SLVT
-share, reset, flat clock). Revision B's ECO stage ran on that base,
-but its detailed route stopped three times on a pin without an access
-point (DRT-1231), so revision B has no routed database, sign-off or views
-in this build; its route stage now routes every net again from the
-global routes. Release 1.0 is not named yet: it
-waits for revision B's sign-off and views. What is open is listed
-at the end.
+share, reset, flat clock). Revision B's ECO stage ran on that base, but
+its detailed route stopped three times on a pin without an access point
+(DRT-1231), so revision B has no routed database, sign-off or views in
+this build; its route stage now routes every net again from the global
+routes. Release 1.0 is not named yet: it waits for revision B's sign-off
+and views. What is open is listed at the end.
 
 ## Targets and results
 
@@ -59,7 +58,7 @@ at the end.
 
 | target | required | measured | run |
 |---|---|---|---|
-| recording exit | south exit moved from 0.3 W to 0.7 W, pin order kept | pins at x 358.8 to 444.4 um on M7 (`place_bus_pins`, four free tracks a pin) | r15, ECO stage |
+| recording exit | south exit moved from 0.3 W to 0.7 W, pin order kept | pins at x 358.8 to 444.4 um on M7 (`place_bus_pins`, four free tracks a pin), read from the ECO stage's database; the pin order is for sign-off's `[frozen]` check, which has not run | r15, ECO stage |
 | ECO size | at most 6% of the base top's instances touched, the recording pipeline flops aside; clock cells and connections as the base's | ECO stage: 1,088 of 26,941 (4.0%: 623 added, 216 resized, 249 moved, none removed); `check-eco` on the final database not run | r15, ECO stage |
 | ingress budget | 458 ps in and out | `in_*` in +35.1 ps, `in_ready` +80.3 ps at SS at the ECO's global route estimate | r15, ECO stage |
 | egress budget | 417 ps in and out | `out_ready` +44.0 ps, outputs +52.2 ps at SS at the estimate | r15, ECO stage |
@@ -136,7 +135,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/`, `Makefile` | the Yosys and OpenROAD flow, one script a stage, and the hand-off views (`make views`) |
-| `scripts/` | the project's own checks (floorplan, scan, SLVT share, flat timing with port paths and port slew, hold buffers by class, the ECO's touched instances), the supply feed points and the layout picture |
+| `scripts/` | the project's own checks (floorplan, scan, SLVT share, flat timing with port paths and port slew, hold buffers by class, the ECO's touched instances), the worst slack of each interface from a sign-off run's timing tables, the supply feed points and the layout picture |
 | `eco/` | revision B: its constraints and the ECO script on the routed base |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
