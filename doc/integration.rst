@@ -145,19 +145,22 @@ plan, section Clocks, resets and scan, gives the details.
 =========  ==========================================================  ==========================  ====
 clock      point                                                       figure at SS                run
 =========  ==========================================================  ==========================  ====
-clk_core   top registers, from the pin, final stage                    467.0 to 534.3 ps, mean     r12
-                                                                       502.1 ps
-clk_core   the 154 port registers against that mean                    worst 21.5 ps early         r12
-clk_core   partition clock pins, late arrival                          324.6 to 347.0 ps           r12
+clk_core   top registers, from the pin, final stage                    487.4 to 585.5 ps, mean     r15
+                                                                       517.3 ps
+clk_core   the 154 port registers against that mean                    worst 22.9 ps early         r15
+clk_core   partition clock pins, late arrival                          329.3 to 354.4 ps           r15
 clk_core   partition registers, from the partition's clock pin         182 to 223 ps, mean 203 ps  r07
-clk_core   each partition's registers against the top's, on average    within 19.0 ps (limit 30)   r11
-clk_core   clock skew and port skew, sign-off                          67.3 ps and 29.5 ps         r12
-clk_rec    recording registers, final stage                            192.2 to 205.6 ps, mean     r12
-                                                                       199.3 ps
+clk_core   each partition's registers against the top's, on average    within 15.1 ps (limit 30),  r15
+                                                                       in flat timing
+clk_core   clock skew and port skew, sign-off                          98.1 ps and 28.1 ps         r15
+clk_rec    recording registers, final stage                            196.2 to 209.3 ps, mean     r15
+                                                                       203.7 ps
 =========  ==========================================================  ==========================  ====
 
-The figures are the flow's own extraction at the final stage. The Liberty
-models carry the insertion of the delivered layout.
+The figures marked final stage come from the flow's own extraction there,
+the average against the top's from flat timing on sign-off's extraction,
+and the skews from sign-off. The Liberty models carry the insertion of the
+delivered layout.
 
 Resets
 ------
