@@ -160,7 +160,12 @@ second of the two remedies that ``signoff help closing``, section asap7 at
 20,000 cells and more, gives for this stop). A probe of
 it was started on revision B's ECO database at 13:55, in a folder of its
 own: it destroyed the wires of 26,931 nets and began detailed routing
-from the guides; at the time of this record it was in its first pass with no DRT-1231; it ended with the session, so it gives no routed database.
+from the guides. By 14:56 it had finished pass 0 (13,248 violations, 30
+minutes; the base's full route had 11,176) and reached 80% of pass 1
+(4,095 violations) with no DRT-1231, at twelve threads beside two CI dry
+runs. It ended with the session before pass 2, where try 2 had stopped,
+so it shows no routed database and does not yet show that the stop is
+gone.
 
 Revision B has no routed database in this build, so its record and release
 runs, its own checks, ``check-eco`` and its views did not run.
