@@ -42,10 +42,10 @@ $(REV_B)/eco.odb: $(REV_B)/post_route.stamp
 	$(call rev_b,flow/top_eco.tcl,post_route)
 
 $(REV_B)/final.stamp: FORCE | $(REV_B)/eco.odb
-	@$(STAMP) $@ $(REV_B)/eco.odb flow/top_final.tcl $(REV_B_INPUTS)
+	@$(STAMP) $@ $(REV_B)/eco.odb eco/rev_b_final.tcl flow/top_final.tcl $(REV_B_INPUTS)
 
 $(REV_B)/final.odb: $(REV_B)/final.stamp
-	$(call rev_b,flow/top_final.tcl,final)
+	$(call rev_b,eco/rev_b_final.tcl,final)
 
 $(REV_B)/final.def $(REV_B)/final.v $(REV_B)/final.spef: $(REV_B)/final.odb
 
