@@ -28,12 +28,13 @@ $(REV_B)/route.stamp: FORCE | $(REV_B)/groute.odb
 $(REV_B)/route.odb: $(REV_B)/route.stamp
 	$(call rev_b,eco/rev_b_route.tcl,route)
 
-# the base's post-route ECO, on revision B's routes and constraints
+# the base's post-route ECO and setup swaps, on revision B's routes and constraints, with the nets that share their
+# name with an instance named apart (eco/rev_b_names.tcl)
 $(REV_B)/eco_find.stamp: FORCE | $(REV_B)/route.odb
-	@$(STAMP) $@ $(REV_B)/route.odb flow/top_eco_find.tcl $(REV_B_INPUTS)
+	@$(STAMP) $@ $(REV_B)/route.odb eco/rev_b_eco_find.tcl eco/rev_b_names.tcl flow/top_eco_find.tcl $(REV_B_INPUTS)
 
 $(REV_B)/eco_edits.tcl: $(REV_B)/eco_find.stamp
-	$(call rev_b,flow/top_eco_find.tcl,eco_find,FUNC_SDC=eco/pce_top_rev_b_func.sdc)
+	$(call rev_b,eco/rev_b_eco_find.tcl,eco_find,FUNC_SDC=eco/pce_top_rev_b_func.sdc)
 
 $(REV_B)/post_route.stamp: FORCE | $(REV_B)/eco_edits.tcl
 	@$(STAMP) $@ $(REV_B)/route.odb $(REV_B)/eco_edits.tcl flow/top_eco.tcl $(REV_B_INPUTS)
@@ -42,7 +43,7 @@ $(REV_B)/eco.odb: $(REV_B)/post_route.stamp
 	$(call rev_b,flow/top_eco.tcl,post_route)
 
 $(REV_B)/final.stamp: FORCE | $(REV_B)/eco.odb
-	@$(STAMP) $@ $(REV_B)/eco.odb eco/rev_b_final.tcl flow/top_final.tcl $(REV_B_INPUTS)
+	@$(STAMP) $@ $(REV_B)/eco.odb eco/rev_b_final.tcl eco/rev_b_names.tcl flow/top_final.tcl $(REV_B_INPUTS)
 
 $(REV_B)/final.odb: $(REV_B)/final.stamp
 	$(call rev_b,eco/rev_b_final.tcl,final)
