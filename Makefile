@@ -220,10 +220,11 @@ include flow/views.mk
 FINAL_CHECKS := SLVT_FILES="$(BEAM)/final.odb $(TOP)/final.odb" SCAN_BEAM_DB=$(BEAM)/final.odb SCAN_TOP_DB=$(TOP)/final.odb \
   FLAT_TOP_SPEF=build/signoff/pce_top/parasitics/KIT.spef FLAT_BEAM_SPEF=build/signoff/pce_beam/parasitics/KIT.spef
 
-# Revision B's flat timing, flat clock and scan shift, on its own layout, parasitics and functional SDC
+# Revision B's flat timing, flat clock, scan shift and SLVT share, on its own layout, functional SDC and the
+# parasitics of its record run (sign-off's extraction of the same layout, so that they run beside its release run)
 REV_B_CHECKS := CHECKS_DIR=build/checks/rev_b FLAT_TOP_DB=$(REV_B)/final.odb SCAN_TOP_DB=$(REV_B)/final.odb \
-  FLAT_TOP_SPEF=build/signoff/pce_top_rev_b/parasitics/KIT.spef FLAT_BEAM_SPEF=build/signoff/pce_beam/parasitics/KIT.spef \
-  FLAT_FUNC_SDC=eco/pce_top_rev_b_func.sdc
+  SLVT_FILES=$(REV_B)/final.odb FLAT_TOP_SPEF=build/signoff/record/rev_b/parasitics/KIT.spef \
+  FLAT_BEAM_SPEF=build/signoff/pce_beam/parasitics/KIT.spef FLAT_FUNC_SDC=eco/pce_top_rev_b_func.sdc
 
 # a command, timed into build/times/NAME.time (a line a run, so that a make resumed in a later session keeps the
 # earlier runs' times); a failure is recorded, and the recipe goes on to the next step
@@ -255,9 +256,9 @@ signoff-base:
 	$(MAKE) --no-print-directory stage-times; \
 	exit $$status
 
-# The release: the base, then revision B's ECO beside the top's sign-off (six jobs), and revision B's sign-off
-# beside the base's own checks and views. Its three sign-off runs are release runs (the release bars, nothing open),
-# each after a run that records its figures.
+# The release: the base, then revision B's ECO beside the top's sign-off (six jobs), then revision B's record run,
+# and its release run beside the base's own checks and views and revision B's own checks and views. Its three
+# sign-off runs are release runs (the release bars, nothing open), each after a run that records its figures.
 signoff: RELEASE = 1
 signoff:
 	@mkdir -p build/times; status=0; \
@@ -265,14 +266,18 @@ signoff:
 	{ $(call SIGNOFF_RUN,pce_top,signoff/pce_top.toml,6) & top=$$!; }; \
 	$(call timed,rev_b_flow,$(MAKE) --no-print-directory route-rev-b gds-rev-b) || status=1; \
 	wait $$top || status=1; \
-	{ $(call SIGNOFF_RUN,rev_b,signoff/pce_top_rev_b.toml,8) & rev_b=$$!; }; \
+	rev_b=""; \
+	if $(SIGNOFF_STEP) rev_b_record signoff/pce_top_rev_b.toml -j 8 --only $(RECORD_CHECKS) --record \
+	  --out build/signoff/record/rev_b; then \
+	  { $(SIGNOFF_STEP) rev_b_signoff signoff/pce_top_rev_b.toml -j 8 --release & rev_b=$$!; }; \
+	else status=1; fi; \
 	$(call timed,base_checks,$(MAKE) --no-print-directory -k checks $(FINAL_CHECKS)) || status=1; \
 	$(call timed,base_views,$(MAKE) --no-print-directory views-beam views-top) || status=1; \
 	$(MAKE) --no-print-directory -k check-eco check-eco-fails || status=1; \
-	wait $$rev_b || status=1; \
 	$(call timed,rev_b_checks,$(MAKE) --no-print-directory -k check-flat-timing check-flat-clock check-scan-top \
-	  $(REV_B_CHECKS)) || status=1; \
+	  check-slvt $(REV_B_CHECKS)) || status=1; \
 	$(call timed,rev_b_views,$(MAKE) --no-print-directory views-rev-b) || status=1; \
+	if test -n "$$rev_b"; then wait $$rev_b || status=1; fi; \
 	$(MAKE) --no-print-directory stage-times; \
 	exit $$status
 

@@ -10,10 +10,17 @@ odb = "build/pce_top_rev_b/final.odb"
 gds = "build/pce_top_rev_b/final.gds"
 
 # The ECO starts from the routed base. Its clock tree and logic stay, and the recording exit keeps its edge and
-# pin order; only the exit's pin shapes move.
+# pin order; only the exit's pin shapes move. The pin order is judged over the whole south edge, where the base's
+# exit (x 133.6 to 220.2 um) enclosed the test pins (x 192.3 to 195.0 um) between rec_out_data[178] and [179].
+# Moved 40% of the edge east (x 358.8 to 444.4 um), the exit lies wholly east of them, so three pins have another
+# neighbour: rec_out_valid (after scan_out[9], not the corner), rec_out_data[179] (after rec_out_data[178], not
+# scan_out[9]) and scan_en (after the corner, not rec_out_data[178]). The bus keeps its order, and so do the test
+# pins, which do not move. Run r16 shows the three changes as the check printed them.
 [frozen]
 start = "build/pce_top/final.odb"
 keep = ["clock_tree", "logic", "outline", "pin_order"]
+except = ["rec_out_valid", "rec_out_data[179]", "scan_en"]
+reason = "the recording exit moves east past the test pins, which the base's exit enclosed; the bus and the test pins keep their own order"
 
 [[macro]]
 name = "fakeram7_256x32"
