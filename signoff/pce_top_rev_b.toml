@@ -1,4 +1,4 @@
-include = "signoff/pce_top.limits.toml"
+include = ["signoff/pce_top.limits.toml", "signoff/pce_top_feed.toml"]
 name = "pce_top_rev_b"
 design = "design.json"
 # The top reads six partitions flat in its layout checks, which take longer than the default time-outs allow.
