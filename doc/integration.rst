@@ -11,11 +11,13 @@ moves the south exit of the recording bus from 0.3 W to 0.7 W and tightens
 the ingress and egress budgets. Its other pins, its clock trees and its
 partitions are the base's.
 
-The base gave ``SIGNOFF PASS`` at both levels in release runs of the
-release build (run r15, ``make signoff`` from a fresh clone), with +50.5 ps
-of setup at SS and +2.95 ps of hold at FF at the top, and no output port
-or cell pin of either level over the kit's 320 ps slew in flat timing.
-Revision B is not signed off.
+Release 1.0 (commit f4aadb2) is what these notes describe. The base gave
+``SIGNOFF PASS`` at both levels in release runs of the release build (run
+r15, ``make signoff`` from a fresh clone), with +50.5 ps of setup at SS and
++2.95 ps of hold at FF at the top, and revision B gave ``SIGNOFF PASS`` in
+its release run on the same base (run r16), with +21.6 ps of setup at SS
+and +3.12 ps of hold at FF. No output port or cell pin of either level is
+over the kit's 320 ps slew in flat timing, in either revision.
 
 Hand-off views
 --------------
@@ -75,32 +77,33 @@ wide. The clocks and resets enter on the
 north edge and the test pins sit on the south edge, all on M5 over the west
 channel between partitions (x 190.3 to 196.0 um, about W / 3), west to east
 in the order listed. Positions are those of the flow since r13 (the r13
-to r15 layouts), from the south-west corner. The budgets are maximum
-delays in ps, and the last column gives the flat timing of r15, the
-release build's base, on its final layout with sign-off's extraction,
-against the base budgets (setup at SS, hold at FF, in ps).
+to r16 layouts), from the south-west corner. The budgets are maximum
+delays in ps, and the slack columns give the flat timing of each
+revision's final layout with sign-off's extraction, against its own
+budgets (setup at SS, hold at FF, in ps; r15 the release build's base,
+r16 its revision B).
 
-=================  =======  =================  ====  =====  ===============  ==============================
-interface          edge     position (um)      base  rev B  r15 slack        ports
-=================  =======  =================  ====  =====  ===============  ==============================
-ingress in         west     y 131.5 to 157.2   375   458    +119.0 / +4.5    ``in_valid``, ``in_type[1:0]``,
-                                                                             ``in_beam[2:0]``, ``in_data[63:0]``
-ingress out        west     y 157.5            375   458    +188.1 / +92.9   ``in_ready``
-egress in          east     y 157.5            333   417    +112.5 / +23.6   ``out_ready``
-egress out         east     y 131.5 to 157.2   333   417    +162.4 / +51.3   ``out_valid``, ``out_type[1:0]``,
-                                                                             ``out_beam[2:0]``, ``out_last``,
-                                                                             ``out_data[63:0]``
-recording in       north    x 133.6 to 220.2   500   500    +232.9 / +3.0    ``rec_in_valid``,
-                                                                             ``rec_in_data[255:0]``
-recording out      south    x 133.6 to 220.2   500   500    +152.8 / +69.9   ``rec_out_valid``,
-                            (0.3 W), rev B                                   ``rec_out_data[255:0]``
+=================  =======  =================  ====  =====  ===============  ===============  ==============================
+interface          edge     position (um)      base  rev B  base (r15)       rev B (r16)      ports
+=================  =======  =================  ====  =====  ===============  ===============  ==============================
+ingress in         west     y 131.5 to 157.2   375   458    +119.0 / +4.5    +43.8 / +4.8     ``in_valid``, ``in_type[1:0]``,
+                                                                                              ``in_beam[2:0]``, ``in_data[63:0]``
+ingress out        west     y 157.5            375   458    +188.1 / +92.9   +104.9 / +91.5   ``in_ready``
+egress in          east     y 157.5            333   417    +112.5 / +23.6   +49.3 / +25.9    ``out_ready``
+egress out         east     y 131.5 to 157.2   333   417    +162.4 / +51.3   +78.6 / +49.2    ``out_valid``, ``out_type[1:0]``,
+                                                                                              ``out_beam[2:0]``, ``out_last``,
+                                                                                              ``out_data[63:0]``
+recording in       north    x 133.6 to 220.2   500   500    +232.9 / +3.0    +232.4 / +3.1    ``rec_in_valid``,
+                                                                                              ``rec_in_data[255:0]``
+recording out      south    x 133.6 to 220.2   500   500    +152.8 / +69.9   +21.6 / +161.4   ``rec_out_valid``,
+                            (0.3 W), rev B                                                    ``rec_out_data[255:0]``
                             358.8 to 444.4
                             (0.7 W)
-clocks, resets     north    x 192.3 to 195.0                                 ``clk_rec``, ``rst_rec_n``,
-                                                                             ``rst_core_n``, ``clk_core``
-test               south    x 192.3 to 195.0   375   375                     ``scan_en``, ``test_mode``,
-                                                                             ``scan_in[9:0]``, ``scan_out[9:0]``
-=================  =======  =================  ====  =====  ===============  ==============================
+clocks, resets     north    x 192.3 to 195.0                                                  ``clk_rec``, ``rst_rec_n``,
+                                                                                              ``rst_core_n``, ``clk_core``
+test               south    x 192.3 to 195.0   375   375                                      ``scan_en``, ``test_mode``,
+                                                                                              ``scan_in[9:0]``, ``scan_out[9:0]``
+=================  =======  =================  ====  =====  ===============  ===============  ==============================
 
 Ingress and egress count against ``clk_core`` and the recording bus
 against ``clk_rec``. The scan ports count against ``clk_core``, except
@@ -110,8 +113,11 @@ edge. Both modes drive every input with a ``BUFx4_ASAP7_75t_L`` and load
 every output with 8 fF, as sign-off's port check does. With that load the
 worst output slew at SS is 242.2 ps (``scan_out[2]``) against the kit's
 320 ps, and no output and no cell pin of either level is over (r15, flat;
-r12 had two recording outputs at 321.2 and 365.5 ps). Every recording
-output has a BUFx12f port buffer.
+r12 had two recording outputs at 321.2 and 365.5 ps). In revision B the
+worst is 237.5 ps (``scan_out[4]``) and the new recording exit's 214.7 ps
+(``rec_out_data[101]``), none over (r16, flat). Every recording output has
+a BUFx12f port buffer, and in revision B two BUFx6f repeaters on its way
+to the new exit.
 
 The budgets count from the mean clock arrival at the top's registers, not
 from the clock pin. Each port delay names the register nearest that mean
@@ -155,12 +161,22 @@ clk_core   each partition's registers against the top's, on average    within 15
 clk_core   clock skew and port skew, sign-off                          98.1 ps and 28.1 ps         r15
 clk_rec    recording registers, final stage                            196.2 to 209.3 ps, mean     r15
                                                                        203.7 ps
+clk_core   revision B: top registers, final stage                      489.9 to 591.6 ps, mean     r16
+                                                                       520.6 ps
+clk_core   revision B: partition clock pins, late arrival              330.2 to 367.5 ps           r16
+clk_core   revision B: each partition's registers against the top's    within 19.7 ps (limit 30),  r16
+                                                                       in flat timing
+clk_core   revision B: clock skew and port skew, sign-off              101.7 ps and 29.0 ps        r16
+clk_rec    revision B: recording registers, final stage                197.5 to 209.4 ps, mean     r16
+                                                                       204.5 ps
 =========  ==========================================================  ==========================  ====
 
 The figures marked final stage come from the flow's own extraction there,
 the average against the top's from flat timing on sign-off's extraction,
 and the skews from sign-off. The Liberty models carry the insertion of the
-delivered layout.
+delivered layout. Revision B keeps the base's clock cells and connections
+(``check-eco``), but its detailed route laid every wire anew, clock nets
+too, so its insertions differ from the base's by a few ps.
 
 Resets
 ------
@@ -207,17 +223,17 @@ The 3% static drop per rail is shared between the levels. The partition
 may take 1.0%, measured from its pins, and the top 2.0%, from the feed
 points to the partition pins.
 
-====  ===============  =========  =====  =====
-rail  partition (r15)  top (r15)  sum    limit
-====  ===============  =========  =====  =====
-VDD   0.90%            1.78%      2.68%  3%
-VSS   0.84%            1.85%      2.69%  3%
-====  ===============  =========  =====  =====
+====  ===============  =========  ===============  ==========================  =====
+rail  partition (r15)  top (r15)  sum              top, revision B (r16)       limit
+====  ===============  =========  ===============  ==========================  =====
+VDD   0.90%            1.78%      2.68%            1.78% (sum 2.68%)           3%
+VSS   0.84%            1.85%      2.69%            1.85% (sum 2.69%)           3%
+====  ===============  =========  ===============  ==========================  =====
 
 Sign-off's power at the typical corner with the ``workload`` activity of
 the testbench is 96.4 mW for the partition and 589.1 mW for the top
 (r15, as in r07 and r12), in which each partition counts with its own 96.4 mW (578.4 mW for
-all six). Each SRAM is taken as 1.5 mW.
+all six), and 591.6 mW for revision B (r16). Each SRAM is taken as 1.5 mW.
 
 Scan and test mode
 ------------------
@@ -266,26 +282,23 @@ LVS treat it as a black box, and the chip must merge the real macro.
 Known weaknesses
 ----------------
 
-- Revision B has no sign-off yet. On the release build's base (r15) its
-  ECO stage touched 1,088 instances (4.0% of the base) with +35.1 ps on
-  the ``in_*`` inputs at global route; its first detailed route stopped
-  with DRT-1231 on two untouched flops' scan-enable pins, and the route
-  stage now routes those nets anew and tries again (runs/r15 record,
-  which gives the state of its route, checks and views).
-- The thinnest ingress path keeps +119.0 ps in the base (r15, flat), which
-  leaves about 36 ps once revision B takes its 83 ps.
+- Revision B's recording exit keeps +21.6 ps of setup at SS, its ingress
+  inputs +43.2 ps and its ``out_ready`` input +48.6 ps (r16, sign-off's
+  tables). The exit's repeater nets carry the suffix ``_net`` (a stage
+  after the ECO named them apart from their repeaters, r16).
 - Hold at FF is thin at the top's recording inputs: +2.95 ps at sign-off
-  and +3.0 ps flat at ``u_rec_pass.stage1_data[25]_reg/D`` (r15), which
-  the post-route ECO could not lift to its 4 ps target; the ingress inputs
-  keep +5.1 ps flat.
+  and +3.0 ps flat at ``u_rec_pass.stage1_data[25]_reg/D`` (r15; revision
+  B +3.12 ps, r16), which the post-route ECO could not lift to its 4 ps
+  target; the ingress inputs keep +5.1 ps flat (revision B +4.8 ps).
 - The port registers have no clock tap of their own. Each port path
   carries 5% of both insertions, about 80 ps of setup at SS (the plan,
   section Clocks, resets and scan).
 - The partition keeps only 4.0 ps of hold at FF (r07), and flat timing read
   up to 8 ps less hold at a partition input than the top with the
   partition's view (r09).
-- ``make signoff`` from a fresh clone (r15) signed off both base levels
-  in release runs; revision B's part had not ended when this was written.
+- ``make signoff`` from a fresh clone (r15 and r16) signed off all three
+  configurations in release runs, but was stopped and started again
+  several times on the way; the run records list each stop.
 - The flow's SDCs need the sign-off installation's ``/opt/signoff/sdc.tcl``,
   and revision B's functional SDC sources ``constraints/pce_top_func.sdc``
   by its repository path. The SDCs in the views stand alone: each is
@@ -329,7 +342,12 @@ top release run, six jobs, beside revision B's route       148 minutes         r
 own checks of the base (``make -k checks``)                54 minutes          r15
 views of both base levels                                  10 minutes          r15
 revision B's ECO stage                                     11 minutes          r15
+revision B's detailed route, all nets, twelve threads      108 minutes         r16
+revision B's post-route ECO to GDS                         8 minutes           r16
+revision B's record run, eight jobs                        7 minutes           r16
+revision B's release run, eight jobs                       95 minutes          r16
+revision B's own checks                                    41 minutes          r16
+views of revision B                                        6 minutes           r16
 =========================================================  ==================  ====
 
-The run records of r12 and r15 list every stage. Revision B's detailed
-route has not ended in any run (r15 record).
+The run records of r12, r15 and r16 list every stage.

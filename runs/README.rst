@@ -182,3 +182,13 @@ parasitics and propagated clocks, and hold is read at the fast corner.
      - 0
      - 26,941
      - 167,176 (die)
+   * - r16
+     - ``pce_top_rev_b``
+     - release build, revision B: detailed route of every net anew (clean, no DRT-1231); two record runs failed (a net and an instance of one name; then -24.4 ps at the recording exit that the names had hidden), fixed by renaming and setup swaps; then ``[frozen]`` pin order excepting three pins and the feed points added; SIGNOFF PASS in its release run, own checks pass, 1,100 instances touched (4.08%); release 1.0
+     - +21.6
+     - 0
+     - +3.12 (FF)
+     - 0
+     - 0
+     - 27,564
+     - 167,176 (die)

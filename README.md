@@ -10,22 +10,27 @@ one top, `pce_top`, holding six copies of one hardened partition,
 `pce_beam`, with sixteen 256x32 SRAMs each (96 in all), plus the 256-bit
 recording bus that crosses the block on its own 1.0 GHz clock.
 
-![pce_top routed (r15, the release build): the six partitions outlined, the top's own cells in the spine by kind, the pins by interface, and a strip of the spine enlarged](runs/r15_top.png)
+![pce_top_rev_b routed (r16, the release build): the six partitions outlined, the top's own cells in the spine by kind, the pins by interface (the recording exit at 0.7 W on the south edge), and a strip of the spine enlarged](runs/r16_rev_b.png)
 
-The figures below come from run r15, the release build: `make signoff` in
-a fresh clone with an empty `build/`, on the flow of commit d0b776f, over
-two sessions (runs/r15_release.rst). Both base levels gave **`SIGNOFF
-PASS`** in release runs (`signoff run --release`, nothing open):
-`pce_beam` with 29 checks passing and `pce_top` with 30, DRC, LVS and IR
-among them (+50.5 ps of setup at SS, +2.95 ps of hold at FF, 1.85% IR
-drop), and the project's own checks pass on both (flat timing across the
-levels with no port and no cell pin over the slew limit, scan shift, SLVT
-share, reset, flat clock). Revision B's ECO stage ran on that base, but
-its detailed route stopped three times on a pin without an access point
-(DRT-1231), so revision B has no routed database, sign-off or views in
-this build; its route stage now routes every net again from the global
-routes. Release 1.0 is not named yet: it waits for revision B's sign-off
-and views. What is open is listed at the end.
+Release 1.0 is commit f4aadb2. Every figure below comes from runs r15
+and r16, the release build: `make signoff` in a fresh clone with an empty
+`build/`, over three sessions, brought forward to f4aadb2 as revision B's
+stages were fixed (runs/r15_release.rst and runs/r16_rev_b_signoff.rst).
+The content stamps kept every stage whose inputs the later commits left
+as they were, so the base's stages ran once, on the flow of d0b776f,
+which f4aadb2 holds unchanged for them. The commits after f4aadb2 change
+documents and run records only. All three configurations gave
+**`SIGNOFF PASS`** in release runs (`signoff run --release`, nothing
+open): `pce_beam` with 29 checks passing and `pce_top` with 30 (r15,
++50.5 ps of setup at SS, +2.95 ps of hold at FF, 1.85% IR drop), and
+revision B, `pce_top_rev_b`, with 31 checks passing (r16, +21.6 ps of setup at SS,
++3.12 ps of hold at FF, 1,100 instances touched, 4.08% of the base's).
+The project's own checks pass on the base and on revision B (flat timing
+across the levels in both modes at both corners, with no port and no
+cell pin over the slew limit; scan shift; SLVT share; flat clock; the
+base's reset simulation; revision B's touched-instance count and clock
+identity), and `make signoff` built the hand-off views of both
+revisions. What is open is listed at the end.
 
 ## Targets and results
 
@@ -58,12 +63,23 @@ and views. What is open is listed at the end.
 
 | target | required | measured | run |
 |---|---|---|---|
-| recording exit | south exit moved from 0.3 W to 0.7 W, pin order kept | pins at x 358.8 to 444.4 um on M7 (`place_bus_pins`, four free tracks a pin), read from the ECO stage's database; the pin order is for sign-off's `[frozen]` check, which has not run | r15, ECO stage |
-| ECO size | at most 6% of the base top's instances touched, the recording pipeline flops aside; clock cells and connections as the base's | ECO stage: 1,088 of 26,941 (4.0%: 623 added, 216 resized, 249 moved, none removed); `check-eco` on the final database not run | r15, ECO stage |
-| ingress budget | 458 ps in and out | `in_*` in +35.1 ps, `in_ready` +80.3 ps at SS at the ECO's global route estimate | r15, ECO stage |
-| egress budget | 417 ps in and out | `out_ready` +44.0 ps, outputs +52.2 ps at SS at the estimate | r15, ECO stage |
-| recording bus | 500 ps in and out | in +245.6 ps, out +37.5 ps at SS at the estimate | r15, ECO stage |
-| routed, signed off (`SIGNOFF PASS`, `[frozen]` clock tree, logic, outline and pin order), equivalence, port slews, flat timing both modes and corners, scan shift | as the base, and `signoff run signoff/pce_top_rev_b.toml` passing | **not reached**: the detailed route stopped three times (DRT-1231); no figure | r15 |
+| signed off | `signoff run signoff/pce_top_rev_b.toml` passing, every check in both modes | **`SIGNOFF PASS pce_top_rev_b`** in its release run: 31 checks passed, antenna, rebuilt and faults not applicable; DRC 0 (137,146 stock markers), LVS pass | r16 |
+| frozen base | `[frozen]`: clock tree, logic, outline and pin order as the base's final database; only the recording exit's pins move | `frozen` passes (sign-off): clock tree, logic and outline with no change; pin order with three pins excepted (`rec_out_valid`, `rec_out_data[179]`, `scan_en`), whose neighbours change because the exit moves east past the test pins that the base's exit enclosed; the bus and the test pins keep their order | r16 |
+| equivalence to the frozen RTL | `equiv` and `rtl`; no RTL patch | both pass (sign-off) | r16 |
+| recording exit | south exit moved from 0.3 W to 0.7 W, pin order kept | pins at x 358.8 to 444.4 um on M7 (`place_bus_pins`, four free tracks a pin) | r16 |
+| ECO size | at most 6% of the base top's instances touched, the recording pipeline flops aside; clock cells and connections as the base's | 1,100 of 26,941 (4.08%: 623 added, 250 resized, 227 moved, none removed); 1,324 clock cells and 1,326 clock nets identical (`make check-eco`) | r16 |
+| clk_core setup, SS | slack at least 0 | +21.6 ps (sign-off, `rec_out_data[218]`); flat +20.5 ps (the partition's own worst path) | r16 |
+| hold, FF | slack at least 0 | +3.12 ps (sign-off, `rec_in_data[25]`); flat +3.1 ps | r16 |
+| ingress budget | 458 ps in and out | `in_*` in +43.2 ps, `in_ready` +105.5 ps at SS (sign-off's tables); flat +43.8 and +104.9 ps | r16 |
+| egress budget | 417 ps in and out | `out_ready` +48.6 ps, outputs +79.2 ps at SS (sign-off's tables); flat +49.3 and +78.6 ps | r16 |
+| recording bus | 500 ps in and out | in +232.4 ps, out +21.6 ps at SS (sign-off's tables and flat) | r16 |
+| output ports' slew at SS | the kit's 320 ps with the specified 8 fF | worst 237.5 ps (`scan_out[4]`), recording exit 214.7 ps (`rec_out_data[101]`), 0 of 339 over, no cell pin over (own check, flat) | r16 |
+| flat timing, both modes and corners | slack at least 0, no slew over the limit | func SS +20.5 / +5.0 ps, func FF +166.7 / +3.1 ps, shift SS hold +14.1 ps, shift FF hold +3.1 ps (setup / hold) | r16 |
+| scan shift through every chain | pattern through each chain | 10 chains pass, every one of 8,357 scan flops on a chain | r16 |
+| SLVT share | at most 28% | 0.90% (249 of 27,564 cells; own check, run by hand) | r16 |
+| flat clock | partitions' means within 30 ps of the top's | worst +19.7 ps SS, +19.4 ps FF (`u_beam[5]`) | r16 |
+| static IR drop | 2% per rail at the top | 1.78% VDD, 1.85% VSS from the SoC's feed points (sign-off) | r16 |
+| power | (no target) | 591.6 mW (sign-off, typical corner, `workload` activity) | r16 |
 
 The sign-off figures are sign-off's on extracted parasitics with
 propagated clocks; "flat" figures come from `make check-flat-timing`
@@ -116,7 +132,11 @@ r15, the release build, the partition took 144 minutes to its views, its
 record and release runs 26 and 64, the top's route 91 (of 97 from route
 to GDS), its record and release runs 11 and 148 at six jobs (DRC 147, beside
 revision B's route), the own checks 54 and the base's views 10
-(runs/r15_release.rst).
+(runs/r15_release.rst). In r16, revision B's detailed route of every net
+took 108 minutes at twelve threads, its post-route ECO to GDS 8, its
+record run 7 and its release run 95 at eight jobs (DRC 95), its own
+checks 41 and its views 6, the last two beside the release run
+(runs/r16_rev_b_signoff.rst).
 
 ## Tools
 
@@ -136,45 +156,47 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/`, `Makefile` | the Yosys and OpenROAD flow, one script a stage, and the hand-off views (`make views`) |
 | `scripts/` | the project's own checks (floorplan, scan, SLVT share, flat timing with port paths and port slew, hold buffers by class, the ECO's touched instances), the worst slack of each interface from a sign-off run's timing tables, the supply feed points and the layout picture |
-| `eco/` | revision B: its constraints and the ECO script on the routed base |
+| `eco/` | revision B: its constraints, the ECO script on the routed base, its route, post-route ECO (with setup swaps), final stage and report, and the renaming of nets that share an instance's name |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
 
-- Revision B's sign-off. On the release build's base (r15) its ECO stage
-  touched 1,088 of the base's 26,941 instances (623 added, 216 resized,
-  249 moved; 4.0%), with +35.1 ps on the `in_*` inputs, +44.0 ps on
-  `out_ready` and +37.5 ps on the recording outputs against revision B's
-  budgets at the global route's estimate. Its first detailed route
-  stopped with DRT-1231 (no access point) on the scan-enable pins of two
-  flops that the ECO did not touch. Destroying the named pins' nets'
-  wires and routing again (commit f7fc763) moved the stop to another untouched
-  flop's scan-enable pin in the route's third pass, so the stage now
-  destroys every net's wires and routes the whole top again from the
-  global routes (runs/r15_release.rst). Revision B has no routed
-  database, sign-off, own checks or views yet.
-- Release 1.0: not named. `make signoff` ran the base to its release
-  runs; revision B's record and release runs, its own checks (flat
-  timing in both modes at both corners, flat clock, scan shift, the ECO's
-  touched-instance count) and its views have not run to an end
-  (runs/r15_release.rst).
-- `make signoff` was stopped once in this build, after revision B's first
-  route failed, and the steps after it (the base's checks and views,
-  revision B's flow) were run by hand as the make targets that it calls,
-  each timed into `build/times/`; a later `make signoff` goes on from the
-  stamps and the passed reports.
+- `make signoff` was stopped and started again several times in this
+  build, and the run records list each stop: at a session's end, after
+  changes to `make signoff` itself, and after revision B's first route
+  (DRT-1231), when the steps after it (the base's checks and views,
+  revision B's route) were run by hand as the make targets that it calls
+  (r15); then after revision B's first and second record runs failed
+  (r16: a netlist that sign-off could not read, then a setup miss that
+  the same names had hidden), each fixed in revision B's stages alone.
+  Each start went on from the stamps and the passed reports, so every
+  stage ran to its end once on its final inputs; the base's own checks,
+  which have no stamp, ran more than once.
+- Revision B's SLVT share (0.90%) was measured by hand with `make
+  check-slvt` on its final database; `make signoff` runs that check on the
+  base only.
+- Revision B's recording exit keeps +21.6 ps of setup at SS (sign-off),
+  after 40 flavour swaps of the post-route ECO; the ECO stage's global
+  route estimate had read +37.5 ps, 62 ps more than the routed wires. The
+  exit's repeater nets were named after their repeaters in the ECO stage,
+  which a later stage renames (r16); naming them apart at the source was
+  left, since it would route revision B again.
 - Hold at FF is thin at the top: +2.95 ps at sign-off (`rec_in_data[25]`
-  to `u_rec_pass.stage1_data[25]_reg/D`), +3.0 ps flat; the post-route
-  ECO left two recording inputs under its 4 ps target. The top has 1,762
-  hold buffers (r12: 1,424); not studied.
+  to `u_rec_pass.stage1_data[25]_reg/D`), +3.0 ps flat, and +3.12 ps in
+  revision B; the post-route ECO left that input under its 4 ps target.
+  The top has 1,762 hold buffers (revision B 1,766; r12: 1,424); not
+  studied.
 - Port registers: no clock tap of their own. Their paths keep over 100 ps
   at SS (r15, flat timing), with the flow timing them 100 ps inside their
   budgets up to global route (plan, sections Clocks, resets and scan, and
   Timing budgets).
 - The scan swap and the stage reports still repeat between the partition's
   and the top's scripts; folding them changes the partition's scripts and
-  so reruns the partition, which was left as it is.
+  so reruns the partition, which was left as it is. Revision B's post-route
+  ECO (`eco/rev_b_eco_find.tcl`) repeats the closing lines of the base's
+  (the worst-slack line and the edits file), since changing the base's
+  script would run the base's ECO stage and sign-off again.
 - Mutants that survive the bench, each explained and listed in
   `tb/README.md`, with the bench's known weaknesses (the ignored-sweep
   error count is not driven to saturation).
