@@ -68,7 +68,7 @@ revisions. What is open is listed at the end.
 | equivalence to the frozen RTL | `equiv` and `rtl`; no RTL patch | both pass (sign-off) | r16 |
 | recording exit | south exit moved from 0.3 W to 0.7 W, pin order kept | pins at x 358.8 to 444.4 um on M7 (`place_bus_pins`, four free tracks a pin) | r16 |
 | ECO size | at most 6% of the base top's instances touched, the recording pipeline flops aside; clock cells and connections as the base's | 1,100 of 26,941 (4.08%: 623 added, 250 resized, 227 moved, none removed); 1,324 clock cells and 1,326 clock nets identical (`make check-eco`) | r16 |
-| clk_core setup, SS | slack at least 0 | +21.6 ps (sign-off, `rec_out_data[218]`); flat +20.5 ps (the partition's own worst path) | r16 |
+| setup, SS | slack at least 0 | +21.6 ps (sign-off's worst: the output `rec_out_data[218]`, on clk_rec; clk_core inside the top +41.1 ps); flat +20.5 ps (the partition's own worst path) | r16 |
 | hold, FF | slack at least 0 | +3.12 ps (sign-off, `rec_in_data[25]`); flat +3.1 ps | r16 |
 | ingress budget | 458 ps in and out | `in_*` in +43.2 ps, `in_ready` +105.5 ps at SS (sign-off's tables); flat +43.8 and +104.9 ps | r16 |
 | egress budget | 417 ps in and out | `out_ready` +48.6 ps, outputs +79.2 ps at SS (sign-off's tables); flat +49.3 and +78.6 ps | r16 |
@@ -76,7 +76,7 @@ revisions. What is open is listed at the end.
 | output ports' slew at SS | the kit's 320 ps with the specified 8 fF | worst 237.5 ps (`scan_out[4]`), recording exit 214.7 ps (`rec_out_data[101]`), 0 of 339 over, no cell pin over (own check, flat) | r16 |
 | flat timing, both modes and corners | slack at least 0, no slew over the limit | func SS +20.5 / +5.0 ps, func FF +166.7 / +3.1 ps, shift SS hold +14.1 ps, shift FF hold +3.1 ps (setup / hold) | r16 |
 | scan shift through every chain | pattern through each chain | 10 chains pass, every one of 8,357 scan flops on a chain | r16 |
-| SLVT share | at most 28% | 0.90% (249 of 27,564 cells; own check, run by hand) | r16 |
+| SLVT share | at most 28% | 0.90% (249 of 27,564 cells; own check in `make signoff`) | r16 |
 | flat clock | partitions' means within 30 ps of the top's | worst +19.7 ps SS, +19.4 ps FF (`u_beam[5]`) | r16 |
 | static IR drop | 2% per rail at the top | 1.78% VDD, 1.85% VSS from the SoC's feed points (sign-off) | r16 |
 | power | (no target) | 591.6 mW (sign-off, typical corner, `workload` activity) | r16 |
@@ -173,9 +173,6 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
   Each start went on from the stamps and the passed reports, so every
   stage ran to its end once on its final inputs; the base's own checks,
   which have no stamp, ran more than once.
-- Revision B's SLVT share (0.90%) was measured by hand with `make
-  check-slvt` on its final database; `make signoff` runs that check on the
-  base only.
 - Revision B's recording exit keeps +21.6 ps of setup at SS (sign-off),
   after 40 flavour swaps of the post-route ECO; the ECO stage's global
   route estimate had read +37.5 ps, 62 ps more than the routed wires. The
