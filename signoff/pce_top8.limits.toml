@@ -1,0 +1,63 @@
+# Albatross-PCE eight-beam derivative top: limits from the specification
+# (the same clocks, modes, port budgets, layers and IR share as the six-beam
+# top; eight copies of the released partition)
+kind = "block"
+kit = "asap7"
+cells = 26000
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.8333
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk_rec"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[limits]
+ir_drop_pct = 2.0
+
+# The SRAMs lie inside the partition, whose own sign-off takes each as 1.5 mW;
+# every copy here draws that run's power.
+
+# every one of the eight beams at the sustained rate
+[[goal]]
+figure = "bench_beam_msps"
+min = 50.0
