@@ -4,8 +4,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: signoff-base stage-times FORCE synth-beam synth-top place-beam place-top pictures trial-rev-b ci-flow check-floorplan \
-  check-floorplan-beam check-floorplan-top ci ci-cases ci-signoff-beam ci-signoff-top ci-early signoff
+
+.PHONY: signoff-base stage-times FORCE synth-beam place-beam pictures trial-rev-b ci-flow check-floorplan \
+  check-floorplan-beam check-floorplan-top ci ci-cases ci-signoff-beam ci-signoff-top ci-signoff-top8 ci-early signoff
 
 PYTHON ?= python3
 BEAM_JSON ?= designs/pce_beam.json
@@ -30,7 +31,8 @@ endef
 define synth
 	@echo "== $(1) synth"
 	@files=$$($(PYTHON) flow/design_files.py $(2)); start=$$SECONDS; \
-	DESIGN=$(1) OUT=build/$(1) FILES="$$files" yosys -q -l build/$(1)/synth.log -c flow/synth.tcl >/dev/null \
+	defines=$$($(PYTHON) flow/design_files.py $(2) defines | sed 's/^./-D&/'); \
+	DESIGN=$(1) OUT=build/$(1) FILES="$$defines $$files" yosys -q -l build/$(1)/synth.log -c flow/synth.tcl >/dev/null \
 	  || { tail -25 build/$(1)/synth.log; exit 1; }; \
 	echo "synth $$((SECONDS - start)) s" >build/$(1)/synth.time
 	@grep -E ' cells$$|Chip area' build/$(1)/synth_stat.txt
@@ -95,54 +97,9 @@ $(BEAM)/views/pce_beam.lef: $(BEAM)/views/pce_beam_slow.lib
 
 BEAM_VIEWS := $(BEAM)/views/pce_beam.lef $(foreach corner,slow typical fast,$(BEAM)/views/pce_beam_$(corner).lib)
 
-# pce_top
+# pce_top and the eight-beam derivative pce_top8: flow/top_flow.mk
 
-$(TOP)/synth.stamp: FORCE
-	@files=$$($(PYTHON) flow/design_files.py $(TOP_JSON)); \
-	$(STAMP) $@ flow/synth.tcl flow/abc.script flow/platform.tcl flow/pce_top.tcl $$files tool:yosys
-
-$(TOP)/synth.v: $(TOP)/synth.stamp
-	$(call synth,pce_top,$(TOP_JSON))
-
-synth-top: $(TOP)/synth.v
-
-$(TOP)/floorplan.stamp: FORCE | $(TOP)/synth.v $(BEAM_VIEWS)
-	@$(STAMP) $@ $(TOP)/synth.v $(BEAM_VIEWS) flow/top_floorplan.tcl flow/top_pins.tcl flow/pce_top.tcl \
-	  constraints/pce_top_func.sdc $(OPENROAD_INPUTS)
-
-$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
-	$(call openroad,pce_top,top_floorplan,floorplan)
-
-$(TOP)/pdn.stamp: FORCE | $(TOP)/floorplan.odb
-	@$(STAMP) $@ $(TOP)/floorplan.odb $(BEAM_VIEWS) flow/top_pdn.tcl flow/pce_top.tcl $(OPENROAD_INPUTS)
-
-$(TOP)/pdn.odb: $(TOP)/pdn.stamp
-	$(call openroad,pce_top,top_pdn,pdn)
-
-$(TOP)/scan.stamp: FORCE | $(TOP)/pdn.odb
-	@$(STAMP) $@ $(TOP)/pdn.odb $(BEAM_VIEWS) flow/top_scan.tcl flow/pce_top.tcl $(OPENROAD_INPUTS)
-
-$(TOP)/scan.odb: $(TOP)/scan.stamp
-	$(call openroad,pce_top,top_scan,scan)
-
-$(TOP)/place.stamp: FORCE | $(TOP)/scan.odb
-	@$(STAMP) $@ $(TOP)/scan.odb $(BEAM_VIEWS) flow/place.tcl flow/pce_top.tcl constraints/pce_top_func.sdc \
-	  $(OPENROAD_INPUTS)
-
-$(TOP)/place.odb: $(TOP)/place.stamp
-	$(call openroad,pce_top,place,place)
-
-$(TOP)/report_%.stamp: FORCE | $(TOP)/place.odb
-	@$(STAMP) $@ $(TOP)/place.odb $(BEAM_VIEWS) flow/report.tcl flow/pce_top.tcl constraints/pce_top_$*.sdc \
-	  $(OPENROAD_INPUTS)
-
-$(TOP)/timing_%.rpt: $(TOP)/report_%.stamp
-	$(call openroad,pce_top,report,report_$*,MODE=$*)
-
-place-top: $(TOP)/timing_func.rpt $(TOP)/timing_shift.rpt
-	@cat $(TOP)/scan.rpt
-	@head -3 $(TOP)/timing_func.rpt
-	@cat $(TOP)/utilization.rpt
+TOP_BACKEND_INPUTS := flow/top_backend.tcl flow/backend.tcl flow/pce_top.tcl $(OPENROAD_INPUTS)
 
 # Revision B's recording exit at 0.7 W, globally routed on a copy of the placed top; not a stage of the flow
 
@@ -188,7 +145,7 @@ SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 ci:
 	@$(MAKE) --no-print-directory ci-cases
 	@$(PYTHON) tests/signoff_step_test.py
-	@$(MAKE) --no-print-directory -j3 ci-signoff-beam ci-signoff-top ci-early
+	@$(MAKE) --no-print-directory -j3 ci-signoff-beam ci-signoff-top ci-signoff-top8 ci-early
 
 # The committed cases must be what the model writes now.
 ci-cases:
@@ -201,13 +158,18 @@ ci-signoff-beam:
 ci-signoff-top:
 	signoff run signoff/pce_top.toml --only $(SIGNOFF_CHECKS) -j 4 --out build/ci/pce_top
 
-ci-early: ci-flow synth-top
+# the eight-beam derivative: its design description and bench on eight beams
+ci-signoff-top8:
+	signoff run signoff/pce_top8.toml --only lock,design,bench -j 4 --out build/ci/pce_top8
+
+ci-early: ci-flow synth-top synth-top8
 	@$(MAKE) --no-print-directory check-reset-x
 	signoff run signoff/pce_beam.toml --early $(BEAM)/place.odb --out build/ci/pce_beam.early
 	signoff run signoff/pce_top.toml --early $(TOP)/synth.v --out build/ci/pce_top.early
+	signoff run signoff/pce_top8.toml --early $(TOP8)/synth.v --out build/ci/pce_top8.early
 
 include scripts/checks.mk
-include flow/top_backend.mk
+include flow/top_flow.mk
 include flow/backend.mk
 include eco/rev_b.mk
 include flow/views.mk
@@ -256,14 +218,26 @@ signoff-base:
 	$(MAKE) --no-print-directory stage-times; \
 	exit $$status
 
-# The release: the base, then revision B's ECO beside the top's sign-off (six jobs), then revision B's record run,
-# and its release run beside the base's own checks and views and revision B's own checks and views. Its three
-# sign-off runs are release runs (the release bars, nothing open), each after a run that records its figures.
+# The derivative's flat timing, flat clock, scan shift, SLVT share, floorplan and hold classes, on its own layout
+# and the parasitics of its record run
+TOP8_CHECKS := CHECKS_DIR=build/checks/top8 FLAT_TOP_DB=$(TOP8)/final.odb SCAN_TOP_DB=$(TOP8)/final.odb \
+  SCAN_TOP_REPORT=$(TOP8)/scan.rpt SCAN_TOP_CHAINS=12 SCAN_TOP_PARTITIONS=8 HOLD_TOP=$(TOP8) \
+  SLVT_FILES=$(TOP8)/final.odb FLAT_TOP_SPEF=build/signoff/record/pce_top8/parasitics/KIT.spef \
+  FLAT_BEAM_SPEF=build/signoff/pce_beam/parasitics/KIT.spef
+
+# The release: the partition, then both tops' flows side by side beside the partition's sign-off, then revision
+# B's ECO beside the sign-off of both tops (six jobs each), then revision B's record run, and its release run
+# beside the own checks and views of every product. Every sign-off run is a release run (the release bars,
+# nothing open), each after a run that records its figures.
 signoff: RELEASE = 1
 signoff:
 	@mkdir -p build/times; status=0; \
-	$(BASE_FLOW); \
+	$(call timed,pce_beam_flow,$(MAKE) --no-print-directory route-beam) || status=1; \
+	{ $(call SIGNOFF_RUN,pce_beam,signoff/pce_beam.toml,3) & beam=$$!; }; \
+	$(call timed,top_flows,$(MAKE) --no-print-directory -k -j2 route-top gds-top route-top8 gds-top8) || status=1; \
+	wait $$beam || status=1; \
 	{ $(call SIGNOFF_RUN,pce_top,signoff/pce_top.toml,6) & top=$$!; }; \
+	{ $(call SIGNOFF_RUN,pce_top8,signoff/pce_top8.toml,6) & top8=$$!; }; \
 	$(call timed,rev_b_flow,$(MAKE) --no-print-directory route-rev-b gds-rev-b) || status=1; \
 	wait $$top || status=1; \
 	rev_b=""; \
@@ -277,12 +251,15 @@ signoff:
 	$(call timed,rev_b_checks,$(MAKE) --no-print-directory -k check-flat-timing check-flat-clock check-scan-top \
 	  check-slvt $(REV_B_CHECKS)) || status=1; \
 	$(call timed,rev_b_views,$(MAKE) --no-print-directory views-rev-b) || status=1; \
+	wait $$top8 || status=1; \
+	$(call timed,top8_checks,$(MAKE) --no-print-directory -k checks-top8 $(TOP8_CHECKS)) || status=1; \
+	$(call timed,top8_views,$(MAKE) --no-print-directory views-top8) || status=1; \
 	if test -n "$$rev_b"; then wait $$rev_b || status=1; fi; \
 	$(MAKE) --no-print-directory stage-times; \
 	exit $$status
 
 # wall time of every stage that ran, from the stages' own records
 stage-times:
-	@for file in $(BEAM)/*.time $(TOP)/*.time build/pce_top_rev_b/*.time build/views/*/*.time build/times/*.time; do \
+	@for file in $(BEAM)/*.time $(TOP)/*.time $(TOP8)/*.time build/pce_top_rev_b/*.time build/views/*/*.time build/times/*.time; do \
 	  test -f $$file || continue; \
 	  while read -r line; do printf '%-22s %s\n' "$$(basename $$(dirname $$file))" "$$line"; done <$$file; done; true

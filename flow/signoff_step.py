@@ -45,16 +45,12 @@ def config_hashes(config):
 
 def out_folder(config, options):
     """the run's folder: --out, or the command's default, build/signoff/ and the configuration's name, which is
-    the design's top where the configuration names none"""
+    the file's name where the configuration names none (pce_top8.toml builds the top pce_top)"""
     if '--out' in options:
         return Path(options[options.index('--out') + 1])
     with open(config, 'rb') as handle:
         settings = tomllib.load(handle)
-    name = settings.get('name')
-    if name is None:
-        with open(settings['design']) as handle:
-            name = json.load(handle)['top']
-    return Path('build/signoff') / name
+    return Path('build/signoff') / settings.get('name', Path(config).stem)
 
 
 def current(report, config_record, hashes, release=False, only=False):

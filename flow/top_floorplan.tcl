@@ -28,11 +28,16 @@ set w [$master getWidth]
 set h [$master getHeight]
 
 # Outline: H = 2h + s + 2e and W = 2H, on the site grid; the channels take what W leaves,
-# c = (W - n w - 2e) / (n - 1) for n columns.
+# c = (W - n w - 2e) / (n - 1) for n columns. A derivative that names its channel width takes W from it instead.
 set e [expr {round($edge_margin * $dbu)}]
 set s [expr {round($spine_height * $dbu)}]
 set height [expr {int(ceil(double(2 * $h + $s + 2 * $e) / $site_width)) * $site_width}]
-set width [expr {2 * $height}]
+if {[info exists channel_width]} {
+  set width [expr {$columns * $w + ($columns - 1) * round($channel_width * $dbu) + 2 * $e}]
+  set width [expr {int(ceil(double($width) / $site_width)) * $site_width}]
+} else {
+  set width [expr {2 * $height}]
+}
 set channel [expr {($width - $columns * $w - 2 * $e) / ($columns - 1)}]
 if {$channel > $channel_max * $dbu || $channel <= 0} {
   error [format "channel of %.2f um: the partition must be reshaped" [expr {$channel / double($dbu)}]]
@@ -146,7 +151,7 @@ place_edge_pins [port_names {scan_en test_mode scan_in* scan_out*}] south $edge_
 
 # floorplan report
 set report [open $out/floorplan.rpt w]
-puts $report [format "outline %.3f x %.3f um (W = 2H), partitions %.3f x %.3f um" \
+puts $report [format "outline %.3f x %.3f um, partitions %.3f x %.3f um" \
   [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] [expr {$w / double($dbu)}] [expr {$h / double($dbu)}]]
 puts $report [format "spine %.3f um (y %.3f to %.3f)" [expr {($spine_top - $spine_bottom) / double($dbu)}] \
   [expr {$spine_bottom / double($dbu)}] [expr {$spine_top / double($dbu)}]]

@@ -2,7 +2,7 @@
 # and fast corners (one session a corner), Verilog netlist, SPEF and the SDC of each mode. They are built, not
 # committed. The kit has one set of extraction rules, so one SPEF serves every corner.
 
-.PHONY: views views-beam views-top views-rev-b
+.PHONY: views views-beam views-top views-rev-b views-top8
 
 VIEWS := build/views
 VIEW_CORNERS := slow typical fast
@@ -24,6 +24,8 @@ $(eval $(call sdc_view,pce_top,pce_top,$(TOP),func,constraints/pce_top_func.sdc)
 $(eval $(call sdc_view,pce_top,pce_top,$(TOP),shift,constraints/pce_top_shift.sdc))
 $(eval $(call sdc_view,pce_top_rev_b,pce_top,$(REV_B),func,eco/pce_top_rev_b_func.sdc))
 $(eval $(call sdc_view,pce_top_rev_b,pce_top,$(REV_B),shift,constraints/pce_top_shift.sdc))
+$(eval $(call sdc_view,pce_top8,pce_top,$(TOP8),func,constraints/pce_top_func.sdc))
+$(eval $(call sdc_view,pce_top8,pce_top,$(TOP8),shift,constraints/pce_top_shift.sdc))
 
 VIEW_SDCS = $(foreach mode,func shift,$(VIEWS)/$(1)/$(1)_$(mode).sdc)
 
@@ -65,6 +67,7 @@ endef
 
 $(eval $(call top_views,pce_top,$(TOP),constraints/pce_top_func.sdc))
 $(eval $(call top_views,pce_top_rev_b,$(REV_B),eco/pce_top_rev_b_func.sdc))
+$(eval $(call top_views,pce_top8,$(TOP8),constraints/pce_top_func.sdc))
 
 views-top: $(TOP)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pce_top/pce_top_$(corner).lib) \
   $(call VIEW_SDCS,pce_top)
@@ -81,4 +84,12 @@ views-rev-b: $(REV_B)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pce_to
 	@cp $(REV_B)/final.spef $(VIEWS)/pce_top_rev_b/pce_top_rev_b.spef
 	@ls $(VIEWS)/pce_top_rev_b | grep -v -e '\.log$$' -e '\.stamp$$' -e '\.time$$'
 
-views: views-beam views-top views-rev-b
+# The eight-beam derivative: the top RTL with BEAMS = 8, so its cell is pce_top like the six-beam top's.
+views-top8: $(TOP8)/final.gds $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pce_top8/pce_top8_$(corner).lib) \
+  $(call VIEW_SDCS,pce_top8)
+	@cp $(TOP8)/final.gds $(VIEWS)/pce_top8/pce_top8.gds
+	@cp $(TOP8)/final.v $(VIEWS)/pce_top8/pce_top8.v
+	@cp $(TOP8)/final.spef $(VIEWS)/pce_top8/pce_top8.spef
+	@ls $(VIEWS)/pce_top8 | grep -v -e '\.log$$' -e '\.stamp$$' -e '\.time$$'
+
+views: views-beam views-top views-rev-b views-top8

@@ -1,7 +1,13 @@
-# Holds the placed top and its settings to the floorplan, port and scan targets; run in openroad.
+# Holds a placed top and its settings to the floorplan, port and scan targets; run in openroad with DESIGN (pce_top
+# or pce_top8) and OUT.
 source flow/platform.tcl
-source flow/pce_top.tcl
+set level $::env(DESIGN)
+source flow/$level.tcl
 set out $::env(OUT)
+if {![file exists $out/place.odb]} {
+  puts "FAIL check_floorplan_top: $out/place.odb is missing"
+  exit 1
+}
 read_db $out/place.odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -43,7 +49,8 @@ foreach inst [$block getInsts] {
 set beams [dict size $partitions]
 set columns [expr {$beams / 2}]
 
-# outline: W = 2H, and the spine between the rows of partitions
+# Outline and the spine between the rows of partitions. W = 2H, but a level whose settings name its channel width
+# takes W = n w + (n - 1) c + 2e, rounded up to the site grid.
 set lower_top 0
 set upper_bottom $height
 dict for {beam inst} $partitions {
@@ -56,14 +63,25 @@ dict for {beam inst} $partitions {
 }
 set spine [expr {$upper_bottom - $lower_top}]
 set problems {}
-if {[$die xMin] != 0 || [$die yMin] != 0 || $width != 2 * $height} {
-  lappend problems "die [um [$die xMin]] [um [$die yMin]] to [um $width] [um $height]"
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+if {[info exists channel_width] && [dict exists $partitions 0]} {
+  set partition_width [[[dict get $partitions 0] getMaster] getWidth]
+  set derived [expr {$columns * $partition_width + ($columns - 1) * round($channel_width * $dbu) \
+    + 2 * round($edge_margin * $dbu)}]
+  set rule "W = n w + (n - 1) c + 2e, [um $derived] um for c = $channel_width um"
+  set outline_ok [expr {$width % $site_width == 0 && abs($width - $derived) < $site_width}]
+} else {
+  set rule "W = 2H"
+  set outline_ok [expr {$width == 2 * $height}]
+}
+if {[$die xMin] != 0 || [$die yMin] != 0 || !$outline_ok} {
+  lappend problems "die [um [$die xMin]] [um [$die yMin]] to [um $width] [um $height], not $rule"
 }
 if {$spine != round($spine_height * $dbu)} {
   lappend problems "spine of [um $spine] um, setting $spine_height"
 }
 verdict outline [expr {$beams >= 4 && $beams % 2 == 0}] \
-  "[um $width] x [um $height] um, $beams partitions, spine [um $spine] um" $problems
+  "[um $width] x [um $height] um ($rule), $beams partitions, spine [um $spine] um" $problems
 
 # Columns: an upper and a lower partition, flush with each other, the rows level, and plain vertical channels
 # between the columns, no wider than the limit.
@@ -146,8 +164,31 @@ foreach row [$block getRows] {
 }
 verdict cells_in_spine [expr {$cells > 0}] "$cells top cells" $problems
 
-# Pins: each interface on its edge and layer, as the port table has them. With three columns no channel lies
-# at the middle; the clocks and the test pins take the channel nearest it, at W/3.
+# Spine utilization: the top's cells, fill and taps aside, over the area of the spine's rows, at most 70%. Global
+# placement aims at 60% (place_density) before repair adds its buffers, and the clock trees, the hold buffers and
+# the post-route swaps that follow need free sites in the same rows.
+set spine_limit 0.70
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+}
+set spine_use [expr {$row_area > 0 ? $cell_area / $row_area : 1.0}]
+verdict spine_utilization [expr {$row_area > 0 && $spine_use <= $spine_limit}] \
+  [format "%.1f%% (%.1f um2 of cells, fill and taps aside, in %.1f um2 of rows), at most %.0f%%" \
+  [expr {100 * $spine_use}] [expr {$cell_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] \
+  [expr {100 * $spine_limit}]] {}
+
+# Pins: each interface on its edge and layer, as the port table has them. The clocks and the test pins take the
+# channel nearest W/2: the middle one with four columns, and with three, where a partition stands at the middle,
+# the one at W/3.
 proc ports {patterns} {
   global block
   set bterms {}
@@ -176,6 +217,8 @@ set spine_span [list $lower_top $upper_bottom]
 set clock_span [nearest_channel [expr {$width / 2}]]
 set rec_span [nearest_channel [expr {round($rec_centre * $width)}]]
 set test_span [nearest_channel [expr {$width / 2}] 1]
+# channels counted from 1 at the west
+set clock_channel [expr {[lsearch -exact $channels $clock_span] + 1}]
 set pin_rules [list \
   {in_valid in_ready in_data* in_type* in_beam*} west $side_pin_layer $spine_span \
   {out_valid out_ready out_data* out_type* out_beam* out_last} east $side_pin_layer $spine_span \
@@ -185,6 +228,9 @@ set pin_rules [list \
   {rec_out_valid rec_out_data*} south $bus_pin_layer {} \
   {scan_en test_mode scan_in* scan_out*} south $edge_pin_layer $test_span]
 set problems {}
+if {[llength $channels] % 2 && $clock_channel != ([llength $channels] + 1) / 2} {
+  lappend problems "clocks over channel $clock_channel of [llength $channels], not the middle one"
+}
 set placed 0
 foreach {patterns edge layer span} $pin_rules {
   set bterms [ports $patterns]
@@ -234,8 +280,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict pins [expr {$placed == $signal_ports}] \
-  "$placed of $signal_ports ports; clocks over x [um [lindex $clock_span 0]], recording at [expr {$rec_centre}] W,\
-  test over x [um [lindex $test_span 0]]" $problems
+  "$placed of $signal_ports ports; clocks over channel $clock_channel of [llength $channels] at x [um [lindex $clock_span 0]],\
+  recording at [expr {$rec_centre}] W, test over x [um [lindex $test_span 0]]" $problems
 
 # Scan. Chain b < BEAMS runs from scan_in[b] through partition b's four chains in turn and a tail of the top's
 # clk_core flops to scan_out[b]; the top's own four chains follow, two on each clock, through the top's scan flops.
@@ -398,7 +444,7 @@ verdict scan_chains [expr {$top_chains == 4 && [llength $top_chain_clocks] == 4 
   "$chain_count chains ($lengths), $top_chains of the top's own, $unchained scan flops outside" $problems
 
 # routing layers: the settings against the limits, and no pin or supply wire above the top layer
-set limits [read [open signoff/pce_top.limits.toml]]
+set limits [read [open signoff/$level.limits.toml]]
 regexp {top_layer *= *"(M\d)"} $limits -> top_layer
 regexp {top_supply_layer *= *"(M\d)"} $limits -> supply_layer
 set problems {}

@@ -2,13 +2,16 @@
 
 .PHONY: checks checks-placed check-reset-x check-reset-x-beam check-reset-x-top check-slvt check-scan flat-netlists \
   check-scan-beam check-scan-top check-flat-timing check-flat-clock report-hold-classes \
-  report-hold-classes-fails feed-points
+  report-hold-classes-fails feed-points check-floorplan-top8 checks-top8
 
 CHECKS_DIR := build/checks
 STDCELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 VERILATOR_FLAGS := --binary --timing -j 3 --build-jobs 3 -Wno-fatal -Wno-lint -Wno-style
 
 checks: checks-placed check-flat-timing check-flat-clock report-hold-classes
+
+# The eight-beam derivative's checks, with its databases and chain counts on the command line (TOP8_CHECKS)
+checks-top8: check-floorplan-top8 check-slvt check-scan-top check-flat-timing check-flat-clock report-hold-classes
 
 checks-placed: check-reset-x check-slvt check-scan
 
@@ -72,7 +75,7 @@ define scan_shift
 	@CHECK_DB=$(2) CHECK_NETLIST=$(CHECKS_DIR)/$(1).v openroad -no_splash -exit scripts/write_netlist.tcl \
 	  >$(CHECKS_DIR)/$(1).netlist.log 2>&1 || { tail -3 $(CHECKS_DIR)/$(1).netlist.log; exit 1; }
 	@$(PYTHON) scripts/scan_lengths.py $(3) $(CHECKS_DIR)/$(1).v $(4) $(5) >$(CHECKS_DIR)/$(1).lengths
-	@verilator $(VERILATOR_FLAGS) $(if $(filter pce_beam,$(1)),-DPARTITION) --top-module scan_shift_tb \
+	@verilator $(VERILATOR_FLAGS) $(if $(filter pce_beam,$(1)),-DPARTITION) -DSCAN_CHAINS=$(4) --top-module scan_shift_tb \
 	  -Mdir $(CHECKS_DIR)/scan_$(1) -o sim scripts/scan_shift_tb.sv $(CHECKS_DIR)/cells.v \
 	  $(CHECKS_DIR)/fakeram7_256x32.v $(6) $(CHECKS_DIR)/$(1).v >$(CHECKS_DIR)/scan_$(1).build.log 2>&1 \
 	  || { grep -A3 '%Error' $(CHECKS_DIR)/scan_$(1).build.log | head -20; echo "FAIL scan_shift $(1): Verilator cannot build the netlist"; exit 1; }
@@ -86,10 +89,15 @@ check-scan-beam: $(CHECKS_DIR)/cells.v $(CHECKS_DIR)/fakeram7_256x32.v
 	$(call scan_shift,pce_beam,$(SCAN_BEAM_DB),$(SCAN_BEAM_REPORT),4)
 
 # At the top the partitions are black boxes: a stand-in with one flop a chain shows that data moves, and the
-# trace shows that each top chain threads its partition's four chains in turn.
+# trace shows that each top chain threads its partition's four chains in turn. The top has four chains more
+# than partitions.
+SCAN_TOP_CHAINS ?= 10
+SCAN_TOP_PARTITIONS ?= 6
+
 check-scan-top: $(CHECKS_DIR)/cells.v $(CHECKS_DIR)/fakeram7_256x32.v
-	$(call scan_shift,pce_top,$(SCAN_TOP_DB),$(SCAN_TOP_REPORT),10,6,scripts/scan_beam_stub.v)
-	@status=0; CHECK_DB=$(SCAN_TOP_DB) openroad -no_splash -exit scripts/scan_trace_top.tcl >$(CHECKS_DIR)/scan_trace.log 2>&1 \
+	$(call scan_shift,pce_top,$(SCAN_TOP_DB),$(SCAN_TOP_REPORT),$(SCAN_TOP_CHAINS),$(SCAN_TOP_PARTITIONS),scripts/scan_beam_stub.v)
+	@status=0; CHECK_DB=$(SCAN_TOP_DB) CHECK_PARTITIONS=$(SCAN_TOP_PARTITIONS) openroad -no_splash -exit \
+	  scripts/scan_trace_top.tcl >$(CHECKS_DIR)/scan_trace.log 2>&1 \
 	  || status=1; grep -E '^(PASS|FAIL|Error)' $(CHECKS_DIR)/scan_trace.log || status=1; exit $$status
 
 # flat timing and clock arrival over the hierarchy, from the routed levels
@@ -136,22 +144,30 @@ check-flat-clock: flat-netlists
 
 # Hold buffers of the top by the kind of path they delay, at each stage that repairs hold. It fails on a
 # database without hold buffers (report-hold-classes-fails, on the placed top) or with one that reaches no pin.
+HOLD_TOP ?= $(TOP)
 HOLD_STAGES ?= cts groute final
 
 report-hold-classes:
 	@mkdir -p $(CHECKS_DIR)/hold
 	@status=0; for stage in $(HOLD_STAGES); do \
-	  CHECK_DB=$(TOP)/$$stage.odb CHECK_OUT=$(CHECKS_DIR)/hold/$$stage.txt \
+	  CHECK_DB=$(HOLD_TOP)/$$stage.odb CHECK_OUT=$(CHECKS_DIR)/hold/$$stage.txt \
 	    openroad -no_splash -exit scripts/hold_classes.tcl >$(CHECKS_DIR)/hold/$$stage.log 2>&1 || status=1; \
 	  echo "$$stage: $$(grep -E '^(PASS|FAIL|Error)' $(CHECKS_DIR)/hold/$$stage.log || echo 'FAIL hold_classes: no verdict')"; \
 	done; exit $$status
 
 report-hold-classes-fails:
 	@mkdir -p $(CHECKS_DIR)/hold_bad
-	@if CHECK_DB=$(TOP)/place.odb CHECK_OUT=$(CHECKS_DIR)/hold_bad/place.txt openroad -no_splash -exit \
+	@if CHECK_DB=$(HOLD_TOP)/place.odb CHECK_OUT=$(CHECKS_DIR)/hold_bad/place.txt openroad -no_splash -exit \
 	  scripts/hold_classes.tcl >$(CHECKS_DIR)/hold_bad/place.log 2>&1; then echo "FAIL hold_classes passed on the placed top"; \
 	  exit 1; fi; grep -E '^FAIL' $(CHECKS_DIR)/hold_bad/place.log
 
-# Sign-off's supply feed points for the top (signoff/pce_top_feed.toml), from its power grid
-feed-points: $(TOP)/pdn.odb
-	FEED_DB=$(TOP)/pdn.odb FEED_OUT=signoff/pce_top_feed.toml openroad -no_splash -exit scripts/feed_points.tcl
+# Sign-off's supply feed points for a top, from its power grid
+FEED_TOP ?= $(TOP)
+FEED_FILE ?= signoff/pce_top_feed.toml
+
+feed-points: $(FEED_TOP)/pdn.odb
+	FEED_DB=$(FEED_TOP)/pdn.odb FEED_OUT=$(FEED_FILE) openroad -no_splash -exit scripts/feed_points.tcl
+
+# The eight-beam derivative's floorplan, ports and chains, against its own settings and limits
+check-floorplan-top8:
+	@DESIGN=pce_top8 OUT=$(TOP8) openroad -no_splash -exit scripts/check_floorplan_top.tcl 2>&1 | grep -E '^(PASS|FAIL|Error)'

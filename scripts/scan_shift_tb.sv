@@ -5,11 +5,11 @@ module scan_shift_tb;
 
 `ifdef PARTITION
   localparam string LEVEL = "pce_beam";
-  localparam int CHAINS = 4;
 `else
   localparam string LEVEL = "pce_top";
-  localparam int CHAINS = 10;
 `endif
+  // the level's chain count, from the build (SCAN_CHAINS)
+  localparam int CHAINS = `SCAN_CHAINS;
   localparam int MAX_CYCLES = 16384;
 
   logic clk = 1'b0;

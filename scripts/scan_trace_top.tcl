@@ -46,6 +46,10 @@ if {[llength $beams] == 0 || $ports != [llength $beams] + 4} {
   puts "FAIL scan_trace: [llength $beams] partitions and $ports scan inputs, partitions plus four expected"
   exit 1
 }
+if {[info exists ::env(CHECK_PARTITIONS)] && [llength $beams] != $::env(CHECK_PARTITIONS)} {
+  puts "FAIL scan_trace: [llength $beams] partitions, $::env(CHECK_PARTITIONS) expected"
+  exit 1
+}
 
 foreach name [lsort -dictionary $beams] {
   if {![regexp {\[(\d+)\\?\]$} $name -> beam]} {

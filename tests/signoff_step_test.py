@@ -20,7 +20,8 @@ def main():
     os.chdir(Path(__file__).resolve().parent.parent)
     for config, wanted in (('signoff/pce_beam.toml', 'build/signoff/pce_beam'),
                            ('signoff/pce_top.toml', 'build/signoff/pce_top'),
-                           ('signoff/pce_top_rev_b.toml', 'build/signoff/pce_top_rev_b')):
+                           ('signoff/pce_top_rev_b.toml', 'build/signoff/pce_top_rev_b'),
+                           ('signoff/pce_top8.toml', 'build/signoff/pce_top8')):
         got = str(signoff_step.out_folder(config, ['-j', '3']))
         print(f"{'pass' if got == wanted else 'FAIL'} folder of {config}: {got}, expected {wanted}")
         if got != wanted:

@@ -2,8 +2,12 @@
 // Ingress is parsed at the west end and runs east on the spine into per-beam queues in each
 // column; egress merges column by column toward the east edge. Beam 2c sits in the upper row
 // and beam 2c+1 in the lower row of column c, columns counted from the west.
+`ifndef PCE_BEAMS
+`define PCE_BEAMS 6
+`endif
+
 module pce_top #(
-  parameter int BEAMS = 6
+  parameter int BEAMS = `PCE_BEAMS
 ) (
   input  logic             clk_core,
   input  logic             clk_rec,
