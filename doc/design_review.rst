@@ -2,7 +2,8 @@ Design review table
 ===================
 
 The plan was reviewed before design work by readers who had no part in it
-(findings DR-1 to DR-10), and a second time later (DR-11 to DR-15). Faults
+(findings DR-1 to DR-10), a second time later (DR-11 to DR-15), and its
+sections on the eight-beam derivative once more (DR-16 to DR-19). Faults
 found while the specification was written are listed as SP-1 onwards. Each
 row gives the failing case in short, its severity, what was changed, and
 the test or run that covers it. Bench runs are named by their ``+test``
@@ -144,6 +145,74 @@ Second review
        ``out_type`` 1, and range zero is the first cell that starts at or
        after the sweep start.
      - ``workload`` (sweeps of 1,126 and 1,132 samples)
+
+Eight-beam derivative
+---------------------
+
+One reader who had no part in them read the requirements and the plan's
+sections on ``pce_top8`` (section Eight-beam derivative, and the eight-beam
+figures of sections Ingress and requests, Sequencer and Egress), worked the
+ingress and egress budgets, the recording bus crossing, hold at the
+partitions' inputs, the IR drop with eight partitions, the outline, the
+scan chains and the sequencer's bound through them, and checked the bound
+with an event model of the slots. It found the outline's figures inexact
+(fixed in the table) and these faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-16
+     - The derivative is not the 2:1 rectangle of the requirements: four
+       frozen partitions make W = 770.202 um against H = 289.116 um (2.66),
+       and 2:1 would need a spine of about 126 um and a third more die.
+     - high
+     - Kept at 2.66, with the reason in the plan; the derivative's outline is
+       its own, set by its channels, and not locked.
+     - floorplan check (``check-floorplan-top8``: outline by the channel
+       rule, channels, spine utilization); sign-off's placement and macro
+       checks of ``pce_top8``
+   * - DR-17
+     - With readback outstanding at every column, each merge stage splits
+       its beats three ways and the westmost partition gets 1/162 beat a
+       cycle: its splice takes 10,530 cycles against 2,930 and the beam falls
+       to 31 MS/s (48 MS/s on six beams).
+     - medium
+     - No change to the released merge. The interface specification asks
+       the host to keep one read outstanding while beams run, which leaves
+       the splice at least 1/4 beat a cycle; the plan's egress section
+       states the limit.
+     - not covered by a run: no bench run loads the chain with readback from
+       every column (``workload`` checks 50 MS/s a beam without such a load)
+   * - DR-18
+     - The host bound rested on the previous block being finished at the
+       hand-over, which is false with eight beams in step (beam 7 finishes
+       2,890 cycles into the next period).
+     - low
+     - The plan states the bound as (``BEAMS`` - 1) x 768 cycles from the
+       hand-over at the nominal rate, 5,376 with eight beams.
+     - ``workload`` (the bench asserts the time from hand-over to a block's
+       last cell: at most 15,210 cycles on eight beams, 15,180 seen)
+   * - DR-19
+     - The derivative is about 436,000 placed cells, where the requirements
+       plan one design of about 230,000 and section Size chose six beams for
+       that reason.
+     - medium
+     - None: the derivative is the same design with the beam count the
+       beamformer needs, built as its own product after the six-beam one;
+       the plan states its size.
+     - not applicable
+
+The reader could not decide two points from the plan, which the layout
+decides instead: the scan input nets to the westmost partitions are about
+376 um from the test pins (r13 read 342 ps on a 200 um net behind one
+buffer), and the sequencer's lines to the far columns may span 670 to
+766 um. Both are judged at global route and in flat timing (run r17).
 
 Found while writing the specification
 -------------------------------------

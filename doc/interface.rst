@@ -1,13 +1,15 @@
 Albatross-PCE interface
 =======================
 
-Albatross-PCE takes complex baseband samples of ``BEAMS`` beams (six, as
-built; the plan's section Size gives the reason) on one ingress stream, compresses the three subpulses of each transmission, and sends one
-spliced range line per beam on one egress stream. Configuration travels
-in-band on ingress as packets, and readback returns on egress. This page
-gives everything that can be seen at the ports of ``pce_top`` and in its
-registers. The processing itself (transforms, rounding, noise estimate) is
-defined in the plan, section "Arithmetic".
+Albatross-PCE takes complex baseband samples of ``BEAMS`` beams (six in
+``pce_top``, for the reason in the plan's section Size, and eight in the
+derivative ``pce_top8``) on one ingress stream, compresses the three
+subpulses of each transmission, and sends one spliced range line per beam
+on one egress stream. Configuration travels in-band on ingress as
+packets, and readback returns on egress. This page gives everything that
+can be seen at the ports of ``pce_top`` and in its registers. The
+processing itself (transforms, rounding, noise estimate) is defined in the
+plan, section "Arithmetic".
 
 Ports
 -----
@@ -83,10 +85,10 @@ Ports
      - in
      - static
      - scan shift enable and test mode; both 0 in functional mode
-   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+   * - ``scan_in[BEAMS+3:0]``, ``scan_out[BEAMS+3:0]``
      - in, out
      - shift clock
-     - scan chains, ``BEAMS + 4`` of them (plan, section Clocks, resets and scan)
+     - scan chains, ``BEAMS + 4`` of them, 10 or 12 (plan, section Clocks, resets and scan)
 
 Both streams follow the usual valid/ready rules. A source never waits for
 ready before raising valid, and holds valid and its data until the beat is
@@ -180,7 +182,8 @@ Errors
 - A write to an address that holds no register is ignored. A read of such an
   address returns zero. Addresses wrap at 0xFFFF.
 - With ``BEAMS`` = 6, sample beats and writes for beams 6 and 7 are dropped,
-  and a read of them is answered with zero words.
+  and a read of them is answered with zero words. With ``BEAMS`` = 8 every
+  beam number addresses a built beam.
 - Sample beats may come between the body beats of a write. They go to their
   beam as usual, and the write stays open.
 
@@ -194,6 +197,13 @@ different beams are independent. A global read is answered before any later
 ingress beat is taken, but it does not wait for beam requests ahead of it. Readback beats and range beats of one beam may
 interleave on egress in any order. Each response and each range line keeps
 its own order.
+
+Readback shares egress with the range lines, and each merge stage shares
+its output equally among its busy inputs. While beams run, the host must
+keep one read outstanding at a time, sending a read only after the last
+beat of the previous response. With reads outstanding at every column, a
+beam in the westmost column can fall below 50 MS/s (plan, section Egress),
+although no beat is lost or changed.
 
 Beam address map
 ----------------
@@ -371,11 +381,12 @@ Global address map
    * - 0x0003
      - ``BEAMS``
      - ro
-     - number of beams built
+     - number of beams built, 6 or 8
    * - 0x0004
      - ``BEAM_STATUS``
      - ro
-     - 7:0 busy, 15:8 stopped, 23:16 error counter of the beam is non-zero
+     - 7:0 busy, 15:8 stopped, 23:16 error counter of the beam is non-zero;
+       the bits of beams 6 and 7 read zero with six beams
 
 Reset
 -----

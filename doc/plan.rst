@@ -10,7 +10,9 @@ its matched filter in the frequency domain, transform the three bands back,
 and splice them into one range line: the short pulse close in, the medium
 and long pulses further out. The chip is ``pce_top`` with ``BEAMS`` copies of
 one hardened partition ``pce_beam``, built in ASAP7 at 1.2 GHz. ``BEAMS`` is
-six (section Size).
+six (section Size). The eight-beam derivative ``pce_top8`` places eight
+copies of the same partition under the same top RTL with ``BEAMS`` = 8
+(section Eight-beam derivative).
 
 What is seen at the ports is in the interface specification. This page is
 the design: numbers, arithmetic, units, memories, schedule, clocks, floor
@@ -344,12 +346,15 @@ it takes and drops every beat.
 Bounds for the host
 ~~~~~~~~~~~~~~~~~~~
 
-After a hand-over the sequencer starts the block within 5,375 cycles
-(section Sequencer) once the partition has finished the previous block,
-which takes at most 9,802 cycles while egress flows. The previous block was
-itself handed over about 12,288 cycles earlier at the nominal rate, so it
-is normally finished before the hand-over, and the block starts within
-7,000 cycles. The last block of a stopped beam is finished within 5,375 +
+At the nominal rate, with every beam handing over a block once a block
+period and egress flowing, the sequencer starts each block within
+(``BEAMS`` - 1) x 768 cycles of its hand-over, 3,840 cycles with six beams
+and 5,376 with eight (section Sequencer), so within 7,000 cycles. The
+previous block need not be finished at the hand-over: with eight beams in
+step, beam 7 finishes a block 5,376 + 9,802 = 15,178 cycles after its
+hand-over, 2,890 cycles into the next block period, and the slots still
+keep the bound. The testbench asserts the bound at the ports, as the time
+from a hand-over to the block's last cell (section Sequencer). The last block of a stopped beam is finished within 5,375 +
 9,802 cycles of its start, so the beam is stopped within 40,000 cycles of
 the beat that completed that block, with a margin of more than a block
 period for a previous block still in flight.
@@ -410,17 +415,75 @@ beams. The west end holds a credit counter for each beam and sends a beat
 only against a credit, which comes back when the beat leaves its queue. A
 beat for a beam without credit holds ingress until the credit returns.
 
+For a beam of column ``c`` whose partition takes the beat at once, the
+credit can be spent again 2c + 5 cycles after it was spent: the parser's
+spine register, c + 1 spine stages and the queue on the way out, one credit
+register a column and the parser's count on the way back. The farthest
+column is column 2 with six beams and column 3 with eight:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - six beams
+     - eight beams
+   * - spine stages to the farthest column
+     - 3
+     - 4
+   * - credit round trip, farthest column
+     - 9 cycles
+     - 11 cycles
+   * - credits a beam
+     - 8
+     - 8
+
+A beam at the full rate sends a beat every 48 cycles, so on either build
+each credit is back long before the next beat, and the beam never waits for
+a credit. Eight credits also cover a back-to-back burst of eight beats. In
+a longer burst to the farthest column the ninth beat waits 1 cycle (six
+beams) or 3 cycles (eight beams), and credits then come back one a cycle,
+faster than the loader takes beats (one every two cycles).
+
 Sequencer
 ~~~~~~~~~
 
 A start slot opens at most every 768 cycles. At each slot the sequencer
 starts one beam whose partition reports a waiting block and is not busy,
-taking the beams in turn. With all eight beams of a full build waiting at
-once, the last is started 7 x 768 = 5,376 cycles after its block was
-complete, and a beam whose block completes just after a start waits at most
-767 + 6 x 768 = 5,375 cycles more. Six beams wait less. Both lie within the 6,266 cycles that keep the loader's
-set free in time (12,288 less the 6,022 cycles of FFT and routing). At most
-one partition splices at a time as long as the beams run in step.
+taking the beams in turn after the one started last. With all beams
+waiting at once, the last is started (``BEAMS`` - 1) x 768 cycles after its
+block was complete, and a beam whose block completes just after a start
+waits one cycle less. The wait must stay within the 6,266 cycles that keep
+the loader's set free in time (12,288 less the 6,022 cycles of FFT and
+routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - six beams
+     - eight beams
+   * - longest wait for a start
+     - 5 x 768 = 3,840 cycles
+     - 7 x 768 = 5,376 cycles
+   * - margin to 6,266 cycles
+     - 2,426 cycles
+     - 890 cycles
+
+At most one partition splices at a time as long as the beams run in step,
+since a splice (444 cycles) is shorter than a slot. Above the nominal rate
+the set is needed sooner. The workload offers a beat a beam every 42 cycles
+(57 MS/s), so a block takes 10,752 cycles and leaves 4,730 for the wait.
+With eight beams the last beam's first blocks therefore hold ingress, for
+up to 114 cycles in the bench, and every beam still sustains the offered
+rate.
+
+The testbench checks the wait at the ports. While ``out_ready`` stays high,
+a block's last cell must leave within (``BEAMS`` - 1) x 768 + 9,802 + 32
+cycles of the later of its hand-over and the previous block's last cell
+(section Schedule per block for the 9,802, and 32 cycles for the hand-over,
+status and egress registers). That is 13,674 cycles with six beams and
+15,210 with eight. In the eight-beam workload every beam waits at once and
+the last of them, beam 7, leaves its first block after 15,180 cycles.
 
 Egress
 ~~~~~~
@@ -433,6 +496,47 @@ only the read pointer, the count and ``out_valid``, and the port's 333 ps
 west edge the skid buffer's spare register follows ``in_data`` while it is
 empty, so ``in_valid`` likewise reaches three flops. Each input's beats keep their
 order, so every line and every response keeps its order.
+
+A column's output register loads only while it is empty, and the next
+column takes from it directly, so every link of the chain carries at most
+one beat every two cycles, 6,144 beats a block period at the port. Range
+lines need at most 65 beats a beam a block, and readback takes what is left
+(a 256-word read is 128 beats). When all three inputs of a stage are busy,
+each gets a third of the stage's beats, so a partition of column ``c`` of
+``n`` gets at least (1/2)(1/3)^(n - c) beats a cycle, and the readback from
+the west end as much as column 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - six beams
+     - eight beams
+   * - merge stages
+     - 3
+     - 4
+   * - range beats a block period
+     - 390 (6.3% of 6,144)
+     - 520 (8.5% of 6,144)
+   * - westmost column with every input busy
+     - 1/54 beat a cycle, 227 beats a block period
+     - 1/162 beat a cycle, 75 beats a block period
+
+A block's share is not the whole story, though. A partition sends its 65
+beats while it splices, and its next block cannot start before the splice
+ends, so the splice must end within 12,288 - 9,358 = 2,930 cycles of its
+start, which needs 1/45 beat a cycle. With every input of the chain busy
+with readback, the westmost column gets 1/162 (eight beams) or 1/54 (six
+beams): its splice takes 10,530 or 3,510 cycles and the beam falls to 31 or
+48 MS/s, and through the credits every beam with it. The merge is part of
+the released RTL, so the rule is on the host instead: while beams run, it
+keeps one read outstanding at a time (interface specification, section
+Order). Then at most two sources use the chain, the splicing partition and
+the one answering the read, and the splice gets at least 1/4 beat a cycle,
+260 cycles for its 65 beats. In normal operation only one partition splices
+at a time, at one beat every six cycles. The workload checks that every
+beam sustains at least 50 MS/s; no run loads the chain with readback from
+every column.
 
 Clocks, resets and scan
 -----------------------
@@ -841,3 +945,166 @@ port budgets and a ``[frozen]`` table against the base's final database
 the touched instances (added, removed, resized and moved, the recording
 flops aside) against 6% of the base's cells and compares every clock cell,
 its place and every clock net's pins with the base.
+
+Eight-beam derivative
+---------------------
+
+The receive beamformer sends eight beams, and the six-beam build drops the
+samples and writes of beams 6 and 7. ``pce_top8`` serves all eight. Section
+Size chose six beams for the first product because it came nearer the
+planned 230,000 placed cells; the derivative is the eight-beam product of
+the same design, about 8 x 50,572 + 31,000 = 436,000 placed cells, and the
+six-beam base and revision B stay as they are. It is
+the top RTL with ``BEAMS`` = 8 (the ``PCE_BEAMS`` define, which the
+derivative's design description sets) around eight copies of the released
+partition, taken with its database and views as they are. Its clocks,
+modes, port budgets, layers and IR share are the six-beam top's, and its
+flow runs the top's stage scripts with its own settings
+(``flow/pce_top8.tcl``).
+
+Outline
+~~~~~~~
+
+The partition's outline was fixed for a six-beam top of 2:1. It came out
+at 50,572 placed cells against the 27,000 planned, and at 186.3 x 125.55 um
+it is wider than it is high, so four columns of it make a long top. The
+2:1 rule of section Floor plan would need ``H = W / 2`` = 385 um, a spine of
+``H - 2 h - 2 e`` = 126 um, four times what the top's logic needs, and a
+third more die. Reshaping the partition (about 160 x 150 um, section Floor
+plan) would rebuild it. So the derivative keeps the six-beam spine and
+margins and takes its width from the channels instead. Its outline is its
+own, set here and held by the floorplan check, and not frozen with the
+six-beam outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - six beams
+     - eight beams
+   * - columns ``n``
+     - 3
+     - 4
+   * - width ``W = n w + (n - 1) c + 2 e``
+     - 578.232 um (from ``W = 2 H``)
+     - 770.202 um (770.150 um for ``c`` = 5.65 um, rounded up to 14,263
+       sites of 54 nm)
+   * - height ``H = 2 h + s + 2 e``
+     - 289.116 um
+     - 289.116 um
+   * - aspect
+     - 2.0
+     - 2.66
+   * - channels
+     - 5.65 um
+     - 5.652, 5.604 and 5.700 um (each column's ``x`` is rounded down to
+       the site grid)
+   * - column pitch
+     - 191.95 um
+     - 191.904 to 192.000 um
+   * - die area
+     - 167,176 um2
+     - 222,680 um2
+
+The channels are as narrow as the six-beam top's, well inside the 12 um
+limit, since they carry only the clock and test ports' nets and a strap
+pair. The spine stays 30 um high. Its rows hold about 21,400 um2 (770 x
+27.8 um inside the partitions' 1.08 um halos), and the top's logic grows
+with the beams at about the rate the spine grows, so its utilization stays
+near the six-beam top's. The floorplan check measures it.
+
+Pins and spine
+~~~~~~~~~~~~~~
+
+The pins follow the six-beam top's rules, placed by the same script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge and position
+   * - ingress (``in_*``)
+     - west edge, within the spine, M4
+   * - egress (``out_*``)
+     - east edge, within the spine, M4
+   * - ``clk_core``, ``rst_core_n``
+     - north edge over the middle channel (``x`` = 385 um, ``W / 2``)
+   * - ``clk_rec``, ``rst_rec_n``
+     - north edge over the channel nearest ``0.3 W`` (``x`` = 193 um)
+   * - recording bus
+     - north (in) and south (out) edges, centred at ``0.3 W`` = 231 um, M7,
+       four free tracks a pin
+   * - test
+     - south end of the middle channel
+
+With four columns a channel lies at ``W / 2``, so ``clk_core`` enters at the
+middle, where the six-beam top had to take the channel at ``W / 3``. The
+recording bus crosses ``u_beam[2]`` and ``u_beam[3]`` (column 1) on M7,
+as it crossed column 0 in the six-beam top, and its exit spans about 86 um
+across the west channel as before.
+
+The spine has one register stage a column, as in the six-beam top, so a
+stage spans one column pitch (192 um) of wire whatever the beam count.
+Ingress and requests reach the farthest column through four stages
+instead of three, and the egress chain merges four columns instead of
+three. The port paths end at the west and east edge registers, so the
+farthest column adds pipeline latency but no port delay (section Timing).
+
+Clock tree
+~~~~~~~~~~
+
+The die is a third longer, but the clock enters in its middle. The
+six-beam trunk ran 193 um west and 385 um east of its entry over the
+channel at ``W / 3``. The derivative's runs 385 um each way, so its
+farthest partition pin is no farther from the clock port than the
+six-beam top's, and the insertion delay to the partitions' pins, which the
+tree aims at the top registers' mean less the partition's own 223 ps, needs
+no more repeaters than before. The clock script balances the top's
+register groups and builds one branch a partition as in the six-beam top.
+``clk_rec`` still reaches only the recording stages.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the six-beam top's pattern over the longer die: M7 straps every
+10.8 um across the whole width, joined to each partition's M6 pins, and the
+partition's M5 and M6 pattern in the spine. The SoC feeds the M7 straps at
+the same 10.8 um pitch of M8 straps, so about 71 straps and 1,900 feed
+points a net. Each partition draws the power of its own sign-off run
+(96.4 mW) and sits under its own share of feed points, so the current per
+feed point and the drop stay those of the six-beam top, 1.78% and 1.85% in
+r15 against the 2.0% share. Sign-off's ir check measures the derivative
+with its own feed points (``signoff/pce_top8_feed.toml``, written by
+``make feed-points`` from its grid).
+
+Scan
+~~~~
+
+The derivative has ``BEAMS + 4`` = 12 chains. Chain ``p`` (0 to 7) threads
+partition ``p``'s four chains and ends on eight of the top's ``clk_core``
+flops nearest the test pins, chains 8 and 9 hold the rest of the top's
+``clk_core`` flops and chains 10 and 11 its ``clk_rec`` flops. With the test
+pins at the middle channel, the farthest partition's last chain leaves it
+about 385 um of spine from the test pins, against up to 450 um in the
+six-beam top, so the tail of eight flops still serves.
+
+Timing
+~~~~~~
+
+The budgets are the six-beam top's: 375 ps for ingress, 333 ps for egress,
+500 ps for the recording bus, 180 ps at the partition ports, and the flow
+times ingress and egress 100 ps inside their budgets up to global route.
+The derivative has no revision B, but that margin leaves the port paths the
+slack that the six-beam top keeps, at no cost in area. The paths that grow
+with the beam count are these:
+
+- Ingress fans out to the farthest column through the spine's registers,
+  one column a cycle, so ``in_*`` reaches only the west edge register and
+  its skid buffer, as before.
+- Egress merges four columns, each registered, and the east edge register
+  is the only one that ``out_ready`` and the outputs reach.
+- The recording bus crosses the same partition height on M7 (about
+  135 um, 35 ps), with stage 1 and stage 2 in the spine.
+- Hold at the partitions' inputs: each partition's clock pin is aimed at
+  the top registers' mean, and the post-route ECO holds every partition
+  input to 12 ps at the top, as in the six-beam top.

@@ -1,7 +1,15 @@
 // Albatross-PCE top-level testbench: model cases, reset runs and the recording bus
 `timescale 1ns / 1ps
 
+`ifndef PCE_BEAMS
+`define PCE_BEAMS 6
+`endif
+
 module pce_tb;
+
+  // beams built, and the beams that the model's cases are written for
+  localparam int BEAMS = `PCE_BEAMS;
+  localparam int CASE_BEAMS = 6;
 
   localparam int STIM_DEPTH = 1 << 18;
   localparam int EXPECT_DEPTH = 1 << 18;
@@ -19,6 +27,13 @@ module pce_tb;
   localparam int EVENTS_PER_READ = 85;
   localparam int REFUSED_BULK = 65534;
   localparam int CELLS_PER_BLOCK = 128;
+  localparam int SLOT_CYCLES = 768;
+  localparam int BLOCK_CYCLES = 9802;
+  localparam real REQUIRED_MSPS = 50.0;
+
+  // Hand-over and status registers, the egress pipeline and a readback beat
+  // or two between the last cells
+  localparam int LATENCY_MARGIN = 32;
   localparam logic [31:0] ID_VALUE = 32'h5043_4501;
   localparam logic [63:0] ALL_BITS = '1;
 
@@ -56,8 +71,8 @@ module pce_tb;
   logic [255:0] rec_in_data = '0;
   logic rec_out_valid;
   logic [255:0] rec_out_data;
-  logic [11:0] scan_in = '0;
-  logic [11:0] scan_out;
+  logic [BEAMS+3:0] scan_in = '0;
+  logic [BEAMS+3:0] scan_out;
 
   pce_top dut (
     .clk_core(clk_core),
@@ -148,6 +163,26 @@ module pce_tb;
   bit track_global = 1'b0;
   logic [2:0] track_beam = '0;
   logic [15:0] track_address = '0;
+
+  // A case written for fewer beams than are built: each extra beam repeats the
+  // traffic of a case beam (beam 7 that of beam 0, beam 6 that of beam 1), or,
+  // where the case addresses the extra beams itself, they stay stopped and read
+  // back what was written to them.
+  bit case_mirrored = 1'b0;
+  bit case_extra_idle = 1'b0;
+  logic [31:0] extra_words[int];
+  logic [63:0] mirror_header = '0;
+  logic [63:0] mirror_bodies[$];
+  int mirror_target = 0;
+  int mirror_bodies_left = 0;
+  int mirror_lead = 0;
+
+  // block latency from hand-over to the last cell at egress
+  longint handover_cycle[8][16];
+  longint block_end_cycle[8] = '{default: -1};
+  longint latency_largest = 0;
+  int latency_beam = 0;
+  int latency_blocks = 0;
 
   logic [79:0] stim_memory[STIM_DEPTH];
   logic [79:0] expect_memory[EXPECT_DEPTH];
@@ -356,6 +391,7 @@ module pce_tb;
       read_beats_seen[b] = 0;
       epoch_cells[b] = 0;
       blocks_handed[b] = 0;
+      block_end_cycle[b] = -1;
       track_running[b] = 1'b0;
       track_waiting_sweep[b] = 1'b0;
       track_full[b] = 1'b0;
@@ -397,14 +433,41 @@ module pce_tb;
     end
   endfunction
 
+  // A block is started within BEAMS - 1 slots of the later of its hand-over
+  // and the end of its beam's previous block, and then takes at most
+  // BLOCK_CYCLES while egress flows. Checked while out_ready stays high.
+  function automatic void check_latency(logic [2:0] beam, int block);
+    longint from;
+    longint latency;
+    from = handover_cycle[beam][block % 16];
+    if (block_end_cycle[beam] > from)
+      from = block_end_cycle[beam];
+    block_end_cycle[beam] = core_cycle;
+    if (ready_percent < 100 || ready_mode == READY_LOW || stall_until >= 0 || block >= blocks_handed[beam])
+      return;
+    latency = core_cycle - from;
+    latency_blocks++;
+    if (latency > latency_largest) begin
+      latency_largest = latency;
+      latency_beam = int'(beam);
+    end
+    if (latency > (BEAMS - 1) * SLOT_CYCLES + BLOCK_CYCLES + LATENCY_MARGIN)
+      report_error($sformatf("beam %0d block %0d: last cell %0d cycles after its hand-over or the previous block, over %0d",
+                             beam, block, latency, (BEAMS - 1) * SLOT_CYCLES + BLOCK_CYCLES + LATENCY_MARGIN));
+  endfunction
+
   function automatic void check_beat(logic [1:0] kind, logic [2:0] beam, logic last, logic [63:0] data);
     int s;
+    longint previous_cells;
     expect_t entry;
     s = stream_of(kind, beam);
     received_beats++;
     if (kind <= 2'd1) begin
       count_cells(kind, beam);
+      previous_cells = epoch_cells[beam];
       epoch_cells[beam] += (kind == 2'd0) ? 2 : 1;
+      if (epoch_cells[beam] / CELLS_PER_BLOCK != previous_cells / CELLS_PER_BLOCK)
+        check_latency(beam, int'(epoch_cells[beam] / CELLS_PER_BLOCK) - 1);
     end else if (kind == 2'd2)
       readback_received[beam]++;
     else
@@ -565,6 +628,11 @@ module pce_tb;
   // What the ingress beats so far must produce: readback beats of the
   // reads, and 128 cells for every block handed over. A DRAIN waits for
   // these, since the expectations of later beats share its epoch.
+  function automatic void hand_over(logic [2:0] beam);
+    handover_cycle[beam][blocks_handed[beam] % 16] = core_cycle;
+    blocks_handed[beam]++;
+  endfunction
+
   function automatic void track_run(logic [2:0] beam, bit run);
     if (run && !track_running[beam]) begin
       track_running[beam] = 1'b1;
@@ -574,7 +642,7 @@ module pce_tb;
       track_waiting_sweep[beam] = 1'b0;
       if (track_full[beam]) begin
         track_full[beam] = 1'b0;
-        blocks_handed[beam]++;
+        hand_over(beam);
       end
       if (track_beats[beam] != 0)
         track_finishing[beam] = 1'b1;
@@ -587,7 +655,7 @@ module pce_tb;
       if (track_beats[beam] == 256) begin
         track_beats[beam] = 0;
         track_finishing[beam] = 1'b0;
-        blocks_handed[beam]++;
+        hand_over(beam);
       end
       return;
     end
@@ -601,7 +669,7 @@ module pce_tb;
     end
     if (track_full[beam]) begin
       track_full[beam] = 1'b0;
-      blocks_handed[beam]++;
+      hand_over(beam);
     end
     track_beats[beam]++;
     if (track_beats[beam] == 256) begin
@@ -613,6 +681,8 @@ module pce_tb;
   function automatic void track_word(logic [15:0] address, logic [31:0] value);
     if (!track_global && address == 16'h0000)
       track_run(track_beam, value[0]);
+    if (!track_global && case_extra_idle && extra_beam(track_beam))
+      extra_write(track_beam, address, value);
   endfunction
 
   function automatic void note_ingress(logic [1:0] kind, logic [2:0] beam, logic [63:0] data);
@@ -638,6 +708,8 @@ module pce_tb;
       end else if (data[63:60] == 4'd2 && data[59])
         readback_requested[8] += beats;
       else if (data[63:60] == 4'd2) begin
+        if (case_extra_idle && extra_beam(beam))
+          expect_extra_read(beam, data[15:0], int'(data[55:48]) + 1);
         readback_requested[beam] += beats;
         read_is_pass_cycles[beam][read_tail[beam] % 256] = data[15:0] == 16'h0004;
         read_tail[beam]++;
@@ -742,9 +814,15 @@ module pce_tb;
           return;
         end
         4'd1: begin
-          add_expect(line[75:74], line[73:71], line[70], line[63:0], ALL_BITS, epoch);
+          if (!(case_extra_idle && extra_beam(line[73:71]) && line[75:74] == 2'd2))
+            add_expect(line[75:74], line[73:71], line[70], line[63:0], ALL_BITS, epoch);
           if (line[75:74] <= 2'd1)
             range_expected[line[73:71]] = 1'b1;
+          if (line[75:74] <= 2'd2 && mirror_of(line[73:71]) >= 0) begin
+            add_expect(line[75:74], 3'(mirror_of(line[73:71])), line[70], line[63:0], ALL_BITS, epoch);
+            if (line[75:74] <= 2'd1)
+              range_expected[mirror_of(line[73:71])] = 1'b1;
+          end
         end
         4'd2: epoch++;
         default: begin
@@ -780,13 +858,169 @@ module pce_tb;
     return cycles;
   endfunction
 
+  // case adaptation to the beams built
+  function automatic bit extra_beam(logic [2:0] beam);
+    return int'(beam) >= CASE_BEAMS && int'(beam) < BEAMS;
+  endfunction
+
+  function automatic int mirror_of(logic [2:0] beam);
+    if (!case_mirrored || BEAMS - 1 - int'(beam) < CASE_BEAMS)
+      return -1;
+    return BEAMS - 1 - int'(beam);
+  endfunction
+
+  function automatic void choose_adaptation();
+    bit addressed;
+    logic [79:0] line;
+    addressed = 1'b0;
+    for (int i = 0; i < STIM_DEPTH && stim_memory[i][79:76] != 4'd0; i++) begin
+      line = stim_memory[i];
+      if (line[79:76] == 4'd1 && extra_beam(line[73:71]) && (line[75:74] <= 2'd1 || (line[75:74] == 2'd3 && !line[59])))
+        addressed = 1'b1;
+    end
+    case_extra_idle = addressed;
+    case_mirrored = BEAMS > CASE_BEAMS && !addressed;
+    if (case_mirrored)
+      $display("beams %0d to %0d repeat beams %0d to 0", CASE_BEAMS, BEAMS - 1, BEAMS - 1 - CASE_BEAMS);
+    else if (case_extra_idle)
+      $display("beams %0d to %0d are addressed by the case and stay stopped", CASE_BEAMS, BEAMS - 1);
+  endfunction
+
+  // Word of a global read as built: BEAMS, and the BEAM_STATUS bits of the extra beams
+  function automatic logic [31:0] global_word(logic [15:0] address, logic [31:0] value);
+    logic [31:0] word;
+    word = value;
+    if (address == 16'h0003)
+      word = 32'(BEAMS);
+    else if (address == 16'h0004)
+      for (int b = CASE_BEAMS; b < BEAMS; b++)
+        for (int field = 0; field < 3; field++)
+          word[8 * field + b] = case_mirrored ? value[8 * field + BEAMS - 1 - b] : (field == 1);
+    return word;
+  endfunction
+
+  // The global reads of the stimulus, in order, against the global readback expected
+  function automatic void adapt_global_reads();
+    int entry;
+    int words;
+    logic [15:0] address;
+    logic [63:0] data;
+    expect_t beat;
+    entry = stream_head[GLOBAL_STREAM];
+    for (int i = 0; i < STIM_DEPTH && stim_memory[i][79:76] != 4'd0; i++) begin
+      data = stim_memory[i][63:0];
+      if (stim_memory[i][79:76] != 4'd1 || stim_memory[i][75:74] != 2'd3 || data[63:60] != 4'd2 || !data[59])
+        continue;
+      words = int'(data[55:48]) + 1;
+      address = data[15:0];
+      for (int w = 0; w < words; w += 2) begin
+        if (entry < 0) begin
+          report_error("global reads of the stimulus outnumber the global readback expected");
+          return;
+        end
+        beat = expect_store[entry];
+        beat.data[31:0] = global_word(address + 16'(w), beat.data[31:0]);
+        if (w + 1 < words)
+          beat.data[63:32] = global_word(address + 16'(w + 1), beat.data[63:32]);
+        expect_store[entry] = beat;
+        entry = expect_next[entry];
+      end
+    end
+    if (entry >= 0)
+      report_error("global readback expected beyond the global reads of the stimulus");
+  endfunction
+
+  // An extra beam that the case addresses stays stopped: registers read back
+  // their written bits or reset value, memory words what was written.
+  function automatic logic [31:0] register_bits(logic [15:0] address);
+    if (address == 16'h0000)
+      return 32'h1;
+    if (address >= 16'h0008 && address <= 16'h000A)
+      return 32'h3FF;
+    if (address == 16'h000B || address == 16'h000C)
+      return 32'hFFFF;
+    if (address == 16'h000E)
+      return 32'h0F0F;
+    if (address == 16'h000D || address == 16'h000F || (address >= 16'h0010 && address <= 16'h0027) ||
+        (address >= 16'h0100 && address <= 16'h04FF))
+      return 32'hFFFF_FFFF;
+    return 32'h0;
+  endfunction
+
+  function automatic void extra_write(logic [2:0] beam, logic [15:0] address, logic [31:0] value);
+    if (address == 16'h0000 && value[0])
+      report_error($sformatf("the case starts beam %0d, which it was not written for", beam));
+    if (register_bits(address) != 32'h0)
+      extra_words[int'(beam) * 65536 + int'(address)] = value & register_bits(address);
+  endfunction
+
+  function automatic void expect_extra_read(logic [2:0] beam, logic [15:0] address, int words);
+    logic [31:0] values[$];
+    logic [31:0] masks[$];
+    logic [15:0] word_address;
+    int key;
+    for (int w = 0; w < words; w++) begin
+      word_address = address + 16'(w);
+      key = int'(beam) * 65536 + int'(word_address);
+      if (extra_words.exists(key)) begin
+        values.push_back(extra_words[key]);
+        masks.push_back(32'hFFFF_FFFF);
+      end else if (word_address >= 16'h0100 && word_address <= 16'h04FF) begin
+        values.push_back(32'h0);
+        masks.push_back(32'h0);
+      end else begin
+        values.push_back(beam_reset_value(int'(word_address)));
+        masks.push_back(32'hFFFF_FFFF);
+      end
+    end
+    expect_words(2'd2, beam, values, masks);
+  endfunction
+
+  // A mirrored write goes once its last body beat is sent, and not at all if a
+  // header abandons it. Mirrored beats take the idle cycles that follow them,
+  // so that each beam keeps the rate of the stimulus.
+  task automatic replay_beat(logic [1:0] kind, logic [2:0] beam, logic [63:0] data);
+    int mirror;
+    if (kind == 2'd3)
+      mirror_bodies_left = 0;
+    send_beat(kind, beam, data);
+    mirror = mirror_of(beam);
+    if (kind == 2'd2 && mirror_bodies_left != 0) begin
+      mirror_bodies.push_back(data);
+      mirror_bodies_left--;
+      if (mirror_bodies_left == 0) begin
+        send_beat(2'd3, 3'(mirror_target), mirror_header);
+        foreach (mirror_bodies[i])
+          send_beat(2'd2, 3'(mirror_target), mirror_bodies[i]);
+      end
+    end else if (mirror >= 0 && (kind <= 2'd1 || (kind == 2'd3 && !data[59] && data[63:60] == 4'd2))) begin
+      send_beat(kind, 3'(mirror), data);
+      mirror_lead++;
+    end else if (mirror >= 0 && kind == 2'd3 && !data[59] && data[63:60] == 4'd1) begin
+      mirror_header = data;
+      mirror_target = mirror;
+      mirror_bodies.delete();
+      mirror_bodies_left = (int'(data[55:48]) + 2) / 2;
+    end
+  endtask
+
+  task automatic replay_idle(longint cycles);
+    longint taken;
+    taken = (mirror_lead < cycles) ? mirror_lead : cycles;
+    mirror_lead -= int'(taken);
+    wait_cycles(cycles - taken);
+  endtask
+
   task automatic run_case();
     int index;
     logic [79:0] command;
     string stim_path;
     stim_path = {case_dir, "/", test_name, ".stim"};
-    load_expectations({case_dir, "/", test_name, ".expect"});
     load_file(stim_path, 1'b1);
+    choose_adaptation();
+    load_expectations({case_dir, "/", test_name, ".expect"});
+    if (BEAMS != CASE_BEAMS)
+      adapt_global_reads();
     max_cycles = 200_000 + 2 * stimulus_cycles();
     void'($value$plusargs("max_cycles=%d", max_cycles));
     power_up();
@@ -795,10 +1029,13 @@ module pce_tb;
       command = stim_memory[index];
       case (command[79:76])
         4'd0: break;
-        4'd1: send_beat(command[75:74], command[73:71], command[63:0]);
-        4'd2: wait_cycles(command[31:0]);
+        4'd1: replay_beat(command[75:74], command[73:71], command[63:0]);
+        4'd2: replay_idle(command[31:0]);
         4'd3: stall(command[31:0]);
-        4'd4: core_reset(command[31:0]);
+        4'd4: begin
+          mirror_bodies_left = 0;
+          core_reset(command[31:0]);
+        end
         4'd5: rec_reset(command[31:0]);
         4'd6: drain_sent();
         default: begin
@@ -838,6 +1075,8 @@ module pce_tb;
       end
       rate = 1000.0 * (4.0 * CELLS_PER_BLOCK * (block_ends[b] - 1)) / (block_end_last_ns[b] - block_end_first_ns[b]);
       $display("beam %0d: %0d cells, %0d blocks, %.3f MS/s", b, cells_sent[b], block_ends[b], rate);
+      if (rate < REQUIRED_MSPS)
+        report_error($sformatf("beam %0d sustains %.3f MS/s, below %.1f", b, rate, REQUIRED_MSPS));
       if (!found || rate < lowest)
         lowest = rate;
       found = 1'b1;
@@ -881,6 +1120,9 @@ module pce_tb;
 
     if (test_name == "workload")
       workload_figures();
+    if (latency_blocks != 0)
+      $display("block latency: %0d blocks, largest %0d cycles (beam %0d), bound %0d", latency_blocks, latency_largest,
+               latency_beam, (BEAMS - 1) * SLOT_CYCLES + BLOCK_CYCLES + LATENCY_MARGIN);
     $display("pce_tb: %0d beats checked, %0d dropped by resets, %0d recording cycles checked (%0d transfers), %0d core cycles",
              received_beats, dropped_beats, rec_checked, rec_transfers, core_cycle);
     if (error_count != 0)
@@ -976,8 +1218,8 @@ module pce_tb;
     global_read(16'h0003, 3'd4, 32'h0, 32'h0);
     drain("BEAMS read");
     beams_built = int'(captured_data[31:0]);
-    if (beams_built != 6 && beams_built != 8) begin
-      report_error($sformatf("BEAMS reads %0d, expected 6 or 8", beams_built));
+    if (beams_built != BEAMS) begin
+      report_error($sformatf("BEAMS reads %0d, expected %0d", beams_built, BEAMS));
       finish_fail();
     end
     $display("BEAMS = %0d", beams_built);
@@ -1432,6 +1674,38 @@ module pce_tb;
     drain("counters cleared");
   endtask
 
+  // Start order. Beam 3 hands a block over alone and is started at once;
+  // beams 1 and 5 hand theirs over before the next slot, which must go to
+  // beam 5, the next after beam 3, and not to the lowest beam waiting. The
+  // blocks are reset away long before their first cell.
+  task automatic check_start_order();
+    logic [2:0] order[3];
+    logic [31:0] running;
+    logic [31:0] busy;
+    longint first_handover;
+    order = '{3'd3, 3'd1, 3'd5};
+    running = 32'h2A;
+    busy = 32'h28;
+    core_reset(CORE_RESET_MIN);
+    foreach (order[i])
+      beam_write(order[i], 16'h0000, '{32'h1});
+    for (int n = 0; n < 256; n++)
+      foreach (order[i])
+        send_beat((n == 0) ? 2'd1 : 2'd0, order[i], {$urandom, $urandom});
+    wait_cycles(600);
+
+    send_beat(2'd0, order[0], {$urandom, $urandom});
+    first_handover = core_cycle;
+    wait_cycles(100);
+    send_beat(2'd0, order[1], {$urandom, $urandom});
+    send_beat(2'd0, order[2], {$urandom, $urandom});
+    wait_cycles(first_handover + SLOT_CYCLES + 400 - core_cycle);
+    global_read(16'h0004, 3'd0, ((beam_mask() & ~running) << 8) | busy, 32'hFFFF_FFFF);
+    drain("start order");
+    $display("start order: BEAM_STATUS read %0d cycles after beam 3's hand-over", core_cycle - first_handover);
+    core_reset(CORE_RESET_MIN);
+  endtask
+
   task automatic run_limits();
     run_case();
     max_cycles = core_cycle + 600_000;
@@ -1441,6 +1715,7 @@ module pce_tb;
     read_beams_built();
     check_queue_fill();
     saturate_counters();
+    check_start_order();
     drain("end");
   endtask
 
