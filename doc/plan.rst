@@ -1061,7 +1061,13 @@ six-beam top's, and the insertion delay to the partitions' pins, which the
 tree aims at the top registers' mean less the partition's own 223 ps, needs
 no more repeaters than before. The clock script balances the top's
 register groups and builds one branch a partition as in the six-beam top.
-``clk_rec`` still reaches only the recording stages.
+Across the longer die, though, the global routes put the top's registers
+59 ps later than the placement estimate on which the branches are aimed,
+and the partition pins only 16 to 46 ps later, so the derivative's clock
+stage aligns the pins once more on a global route, with delay cells in
+front of the early partitions' branches (run r17: from -43 to +13 ps
+against the registers' mean, to -17 to +14 ps). ``clk_rec`` still reaches
+only the recording stages.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

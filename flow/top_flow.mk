@@ -6,7 +6,7 @@
 TOP8 := build/pce_top8
 TOP8_JSON ?= designs/pce_top8.json
 
-# level, design description, settings files, further inputs of synthesis
+# level, design description, settings files, further inputs of synthesis, clock tree script
 define top_flow
 build/$(1)/synth.stamp: FORCE
 	@files=$$$$($$(PYTHON) flow/design_files.py $(2)); \
@@ -51,10 +51,10 @@ build/$(1)/timing_%.rpt: build/$(1)/report_%.stamp
 # back end: clock trees, global and detailed routing, the post-route ECO, fill and GDS
 build/$(1)/cts.stamp: FORCE | build/$(1)/place.odb
 	@$$(STAMP) $$@ build/$(1)/place.odb $$(BEAM_VIEWS) flow/top_cts.tcl constraints/pce_top_func.sdc \
-	  flow/top_backend.tcl flow/backend.tcl $(3) $$(OPENROAD_INPUTS)
+	  flow/top_backend.tcl flow/backend.tcl $(3) $$(OPENROAD_INPUTS) $(if $(filter-out top_cts,$(5)),flow/$(5).tcl)
 
 build/$(1)/cts.odb: build/$(1)/cts.stamp
-	$$(call openroad,$(1),top_cts,cts)
+	$$(call openroad,$(1),$(5),cts)
 
 build/$(1)/groute.stamp: FORCE | build/$(1)/cts.odb
 	@$$(STAMP) $$@ build/$(1)/cts.odb $$(BEAM_VIEWS) flow/top_groute.tcl constraints/pce_top_func.sdc \
@@ -103,8 +103,8 @@ build/$(1)/final.gds: build/$(1)/gds.stamp
 	$$(call openroad,$(1),top_gds,gds)
 endef
 
-$(eval $(call top_flow,pce_top,$(TOP_JSON),flow/pce_top.tcl,))
-$(eval $(call top_flow,pce_top8,$(TOP8_JSON),flow/pce_top8.tcl flow/pce_top.tcl,$(TOP8_JSON)))
+$(eval $(call top_flow,pce_top,$(TOP_JSON),flow/pce_top.tcl,,top_cts))
+$(eval $(call top_flow,pce_top8,$(TOP8_JSON),flow/pce_top8.tcl flow/pce_top.tcl,$(TOP8_JSON),top8_cts))
 
 synth-top: $(TOP)/synth.v
 
