@@ -311,6 +311,43 @@ Known weaknesses
   mutants survive it, and the top-level testbench notes give the reason
   for each.
 
+Eight-beam derivative
+---------------------
+
+``pce_top8`` is the same top RTL with ``BEAMS`` = 8 around eight copies of
+the released partition, for a chip that takes all eight beams of the
+beamformer. It is 770.202 x 289.116 um, with four columns of partitions at
+a pitch of about 192 um and channels of 5.60 to 5.70 um, and is not signed
+off yet (README, Open items). What these notes say of the six-beam top
+holds for it, with these differences.
+
+- Its cell and module are named ``pce_top``, like the six-beam top's,
+  since it is that module with another parameter; a chip that holds both
+  must rename one. Its views come from ``make views-top8`` in
+  ``build/views/pce_top8``, named ``pce_top8``.
+- Pins: ingress on the west edge and egress on the east edge within the
+  spine, as in the six-beam top; ``clk_core`` and ``rst_core_n`` on the
+  north edge over the middle channel (x 382.3 to 387.9 um), ``clk_rec`` and
+  ``rst_rec_n`` over the west channel (x 190.3 to 196.0 um), the recording
+  bus centred at 0.3 W (231 um) north and south on M7, and the test pins at
+  the south end of the middle channel. There are 12 scan chains
+  (``scan_in[11:0]``, ``scan_out[11:0]``): chains 0 to 7 thread partitions
+  0 to 7 and a tail of eight top flops, 8 and 9 the rest of the top's
+  ``clk_core`` flops and 10 and 11 its ``clk_rec`` flops, so ``scan_in[10]``,
+  ``scan_in[11]`` and their outputs count against ``clk_rec``.
+- Budgets and clocks are the six-beam top's. The derivative's clock stage
+  aligns the partitions' clock pins on a global route, since across the
+  longer die the placement estimate left them up to 43 ps early (r17).
+- Supply: the SoC feeds the M7 straps from its M8 at the six-beam pitch,
+  1,917 VDD and 1,846 VSS points on 71 straps a net
+  (``signoff/pce_top8_feed.toml``). Each partition draws its own sign-off
+  power (96.4 mW). The drop is not measured yet.
+- Known weaknesses, besides the six-beam top's: the readback rule of the
+  interface specification (one read outstanding while beams run) matters
+  more with four merge stages (design review DR-17), and the scan input of
+  the westmost lower partition read 385 ps at the global route's estimate
+  (r17).
+
 Rebuilding
 ----------
 

@@ -5,10 +5,13 @@ processor. It takes complex baseband beams from the receive beamformer at
 50 MS/s each, compresses the three subpulses of every transmission in the
 frequency domain (1,024-point overlap-save FFT, band routing with matched
 replicas, three 256-point inverse FFTs), and splices them into one range
-line per beam for the plot extractor. It is built in ASAP7 at 1.2 GHz as
-one top, `pce_top`, holding six copies of one hardened partition,
-`pce_beam`, with sixteen 256x32 SRAMs each (96 in all), plus the 256-bit
-recording bus that crosses the block on its own 1.0 GHz clock.
+line per beam for the plot extractor. It is built in ASAP7 at 1.2 GHz
+around one hardened partition, `pce_beam`, with sixteen 256x32 SRAMs, and
+ships in two beam counts from the same RTL: `pce_top` holds six copies of
+the partition (96 SRAMs, 578.2 x 289.1 um, release 1.0, with its revision
+B), and the derivative `pce_top8` holds eight (128 SRAMs, 770.2 x 289.1 um,
+release 1.1, not signed off yet). The 256-bit recording bus crosses each
+top on its own 1.0 GHz clock.
 
 ![pce_top_rev_b routed (r16, the release build): the six partitions outlined, the top's own cells in the spine by kind, the pins by interface (the recording exit at 0.7 W on the south edge), and a strip of the spine enlarged](runs/r16_rev_b.png)
 
@@ -91,6 +94,32 @@ placement parasitics, so those are estimates. The SRAMs have a typical
 view only (derated by 10%), so every timing figure that involves them is
 an estimate too.
 
+### Eight-beam derivative (`pce_top8`, release 1.1 in progress)
+
+`pce_top8` is the top RTL with `BEAMS` = 8 (`designs/pce_top8.json`)
+around eight copies of the released partition, with the six-beam top's
+clocks, port budgets, layers and IR share. It is not signed off: its
+first build (r17) reached the detailed route in this checkout's flow, and
+the release build (`make signoff`, which builds all three products) has
+signed off the partition again and is running the six-beam top's
+sign-off. Figures below are r17's, from the flow's own reports, and rest
+on the global route where so marked.
+
+| target | required | measured | run |
+|---|---|---|---|
+| signed off | `signoff run signoff/pce_top8.toml` passing in both modes, record and release runs | not run yet on a routed layout | |
+| throughput per beam, all eight running | 50 MS/s sustained (`bench_beam_msps`) | 56.751 MS/s for the slowest beam (offered 57) | r17, bench `workload` (sign-off's bench check) |
+| RTL on eight beams | design, bench, coverage, mutants | pass (lines 99.6%, branches 98.3%; mutants 28/30 and 18/20) | r17, `signoff --only` |
+| outline | derived from the frozen partition and channels of at most 12 um | 770.202 x 289.116 um (aspect 2.66, plan, section Eight-beam derivative); channels 5.652, 5.604, 5.700 um | r17, floorplan check |
+| spine utilization | (own check, at most 70%) | 27.1% at placement | r17, floorplan check |
+| scan chains | `BEAMS` + 4, pattern through each | 12 chains stitched; shift simulation not run on the routed layout yet | r17 |
+| clock across the levels | each partition's mean within 30 ps of the top's | -18.0 to +13.8 ps at the global route's estimate (first clock stage: -43 ps, fixed in r17) | r17, global route |
+| setup, SS | slack at least 0 | -1.3 ps at the global route with the ports 100 ps inside their budgets (+98.7 ps against `in_*`'s 375 ps) | r17, global route |
+| hold | slack at least 0 | +9.9 ps SS, +1.2 ps FF at the global route | r17, global route |
+| global route | no overflow | 0 overflow | r17 |
+| static IR drop | 2% per rail at the top, from the SoC's feed points | not measured yet (1,917 VDD and 1,846 VSS feed points, `signoff/pce_top8_feed.toml`) | |
+| size | 8 beams, 128 SRAMs | 26,799 synthesized top cells, about 35,800 after the global route, and 8 x 50,572 partition cells | r17 |
+
 ## Test command
 
 ```
@@ -100,20 +129,27 @@ make ci
 It checks that the committed test cases are what the reference model
 writes, tests the rule by which `make signoff` leaves out a sign-off run
 that passed on unchanged inputs, runs `signoff run --only lock,design,bench,coverage,mutants` on
-both levels, carries `pce_beam` through global placement with the
+both six-beam levels and `--only lock,design,bench` on the eight-beam
+derivative, carries `pce_beam` through global placement with the
 floorplan and scan check, runs the four-state reset simulation, and runs
-`signoff run --early` on the placed partition and on the top's netlist.
+`signoff run --early` on the placed partition and on both tops'
+synthesized netlists.
 CI calls it through `.ci/run`. The RTL is frozen at commit 1461a70 (plan,
-section RTL freeze).
+section RTL freeze); since then only the default of `BEAMS` comes from a
+define (commit 5f7bde1), which leaves the six-beam top's synthesized
+netlist byte for byte as it was.
 
 ## Building
 
 `make signoff-base` builds both base levels from the RTL to GDS, runs
 sign-off on each, the project's own checks and the hand-off views; `make
-signoff` is the release: it adds revision B, its sign-off, the ECO checks
-and its views, with revision B's flow beside the top's sign-off, and its
-three sign-off runs are release runs (`--release`: the release bars, with
-nothing open). A release run compares its main figures with
+signoff` is the release of all three products: after the partition it
+runs both tops' flows side by side (`make route-top8 gds-top8` is the
+derivative's), then revision B's flow beside the sign-off of both tops,
+then revision B's sign-off, the ECO checks, every product's own checks
+(`make checks-top8` for the derivative) and views (`make views-top8`), and
+its four sign-off runs are release runs (`--release`: the release bars,
+with nothing open). A release run compares its main figures with
 `runs/signoff.csv` and can't write it, so before each one `make signoff`
 records the figures of the layout that it built, in a run of the checks
 that give them alone (`--only ... --record`). In `make signoff` that
@@ -162,6 +198,31 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
 
 ## Open items
 
+- Release 1.1 is not signed off. `pce_top8` has not been through sign-off
+  on a routed layout, and its own checks on the final layout (flat timing
+  in both modes at SS and FF with port and pin slews, flat clock, scan
+  shift through the 12 chains, SLVT share, hold buffers by class), its
+  interface slacks from sign-off's tables, its static IR drop and its
+  views have not run. The release build (`make signoff` in a fresh clone)
+  had signed off the partition again and built the six-beam top to GDS
+  (sign-off figures equal to r15's) when this was written; it goes on from
+  its stamps.
+- In the release build the partition's first sign-off run was stopped by
+  hand when the bench changed (327a3fc) and run again by the steps that
+  `make signoff` calls, and the derivative's first route was stopped after
+  31 minutes (r17); both go into the release build's run record.
+- `u_beam[1]/scan_in[0]` reads 385 ps of slew at the global route's
+  estimate after its halfway buffer, over the kit's 320 ps; the estimate
+  read 566 ps where extraction read 342 ps in r13, so the routed layout
+  decides (flat timing checks every cell pin).
+- The egress merge shares each stage equally among its inputs, so with
+  readback outstanding at every column the westmost beam can fall below
+  50 MS/s (design review DR-17). The interface specification asks the host
+  for one read outstanding while beams run; no bench run loads the chain
+  that way.
+- On eight beams the bench drives beams 6 and 7 with copies of beams 1 and
+  0's traffic from the six-beam cases; there is no eight-beam case from
+  the model.
 - `make signoff` was stopped and started again several times in this
   build, and the run records list each stop: at a session's end, after
   changes to `make signoff` itself, and after revision B's first route
