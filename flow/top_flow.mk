@@ -6,7 +6,7 @@
 TOP8 := build/pce_top8
 TOP8_JSON ?= designs/pce_top8.json
 
-# level, design description, settings files, further inputs of synthesis, clock tree script
+# level, design description, settings files, further inputs of synthesis, clock tree script, post-route ECO script
 define top_flow
 build/$(1)/synth.stamp: FORCE
 	@files=$$$$($$(PYTHON) flow/design_files.py $(2)); \
@@ -80,10 +80,10 @@ build/$(1)/eco_edits.tcl: build/$(1)/eco_find.stamp
 
 build/$(1)/eco.stamp: FORCE | build/$(1)/eco_edits.tcl
 	@$$(STAMP) $$@ build/$(1)/route.odb build/$(1)/eco_edits.tcl flow/top_eco.tcl flow/top_backend.tcl \
-	  flow/backend.tcl $(3) $$(OPENROAD_INPUTS)
+	  flow/backend.tcl $(3) $$(OPENROAD_INPUTS) $(if $(filter-out top_eco,$(6)),build/$(1)/route.spef $$(BEAM_VIEWS) constraints/pce_top_func.sdc flow/$(6).tcl)
 
 build/$(1)/eco.odb: build/$(1)/eco.stamp
-	$$(call openroad,$(1),top_eco,eco)
+	$$(call openroad,$(1),$(6),eco)
 
 build/$(1)/final.stamp: FORCE | build/$(1)/eco.odb
 	@$$(STAMP) $$@ build/$(1)/eco.odb $$(BEAM_VIEWS) flow/top_final.tcl constraints/pce_top_func.sdc \
@@ -103,8 +103,8 @@ build/$(1)/final.gds: build/$(1)/gds.stamp
 	$$(call openroad,$(1),top_gds,gds)
 endef
 
-$(eval $(call top_flow,pce_top,$(TOP_JSON),flow/pce_top.tcl,,top_cts))
-$(eval $(call top_flow,pce_top8,$(TOP8_JSON),flow/pce_top8.tcl flow/pce_top.tcl,$(TOP8_JSON),top8_cts))
+$(eval $(call top_flow,pce_top,$(TOP_JSON),flow/pce_top.tcl,,top_cts,top_eco))
+$(eval $(call top_flow,pce_top8,$(TOP8_JSON),flow/pce_top8.tcl flow/pce_top.tcl,$(TOP8_JSON),top8_cts,top8_eco))
 
 synth-top: $(TOP)/synth.v
 

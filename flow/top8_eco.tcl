@@ -1,0 +1,285 @@
+# pce_top8 post-route ECO: the six-beam top's flavour swaps, then the edits that need a cell added or moved,
+# routed again where they changed a net
+source flow/top_eco.tcl
+
+# port budgets as signed off
+set flow_port_margin 0
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+read_top_corner_libs
+set_layer_parasitics
+# The swaps above keep every wire, so the extraction of the routes still holds.
+read_flow_tree_constraints {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/route.spef
+  }
+}
+if {![grt::have_routes]} {
+  error "$out/route.odb holds no global routes"
+}
+
+# cells, places and connections before the edits
+set start {}
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set start_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_pins [$net getName] [net_pins $net]
+  }
+}
+set log {}
+
+proc worst_slack {kind corner args} {
+  set paths [find_timing_paths -path_delay $kind -scenes $corner {*}$args]
+  if {![llength $paths]} {
+    return 1e3
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Setup: the cells of each path under the target move to SLVT, from the endpoint back, while the hold slack
+# through each stays above the reserve. A swap keeps the cell's layout, so no wire changes.
+set setup_target 5.0
+set hold_reserve 10.0
+set slvt_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $setup_target -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin is_hierarchical]
+          || [get_property $pin direction] ne "output"} continue
+      lappend candidates [get_full_name $pin]
+    }
+  }
+  set changed 0
+  foreach name [lsort -unique $candidates] {
+    set pin [get_pins $name]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {$master eq $block_master || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} continue
+    if {[worst_slack min fast -through $pin] < $hold_reserve
+        || [worst_slack min slow -through $pin] < $hold_reserve} continue
+    replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+    incr changed
+  }
+  incr slvt_swaps $changed
+  puts [format "eco8: setup round %d, %d cells to SLVT, setup WNS %.1f ps" $round $changed \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]]
+  if {!$changed} break
+}
+
+# Incremental global routing over the edits below, with the layers and adjustments of the flow
+set_global_route_resources
+global_route -start_incremental
+
+# Slew: a port net whose receiver lies far along the spine from its pin runs that far on the lower layers at the
+# port's drive (r17: rec_in_data[214] ran 63 um on M4 along the north edge to a buffer 55 um west of its pin, and
+# reached 377 ps). Such a receiver moves into the spine straight in line with its pin, so that the port net drops
+# on M7 and the strong buffer drives the spine leg. A long net between two cells gets a repeater half way.
+set slew_limit 320.0
+set_max_transition [expr {0.95 * $slew_limit}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes slow
+set text [sta::redirect_string_end]
+lassign [lmap edge [spine_edges] {expr {round($edge * $dbu)}}] spine_bottom spine_top
+set moved {}
+set repeaters 0
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+  if {[llength [get_ports -quiet $name]] || ![llength [get_pins -quiet $name]]} continue
+  set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+  set sink [$block findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+  set bterms [$net getBTerms]
+  if {[llength $bterms]} {
+    set box [[lindex $bterms 0] getBBox]
+    set y [expr {[$box yCenter] > $spine_top ? $spine_top - 2 * [[$sink getMaster] getHeight] : $spine_bottom}]
+    $sink setLocation [$box xCenter] $y
+    lappend moved [$sink getName]
+    lappend log "moved [$sink getName] under [[lindex $bterms 0] getName]"
+  } else {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    set from [$driver getLocation]
+    set to [$sink getLocation]
+    set x [expr {([lindex $from 0] + [lindex $to 0]) / 2}]
+    set y [expr {([lindex $from 1] + [lindex $to 1]) / 2}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [get_pins $name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco8_repeater_$repeaters \
+      -net_name eco8_repeater_net_$repeaters
+    lappend log "repeater eco8_repeater_$repeaters before $name"
+    incr repeaters
+  }
+}
+set_max_transition $slew_limit [current_design]
+
+# Hold: a delay cell in front of each endpoint under the target at either corner, the scan inputs included, which
+# the functional SDC holds at 0 and sign-off's shift mode times (r17: scan_in[8] -27.5 ps at TT). Delays are the
+# fast corner's, first as estimated and then as measured; setup at a data pin keeps the reserve.
+unset_case_analysis [get_ports scan_in*]
+set hold_target 5.0
+set setup_reserve 20.0
+set delay_cells {HB4xp67_ASAP7_75t_L {30 55} HB3xp67_ASAP7_75t_L {22 40} HB2xp67_ASAP7_75t_L {16 29}
+  HB1xp67_ASAP7_75t_L {11 19} BUFx2_ASAP7_75t_L {6 12}}
+set delays 0
+set hold_left {}
+for {set round 1} {$round <= 4} {incr round} {
+  set misses {}
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_target -group_path_count 10000 \
+        -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
+        dict set misses $pin $slack
+      }
+    }
+  }
+  set added 0
+  dict for {name slack} $misses {
+    if {[llength [get_ports -quiet $name]]} {
+      if {$name ni $hold_left} {
+        lappend hold_left $name
+      }
+      continue
+    }
+    set need [expr {$hold_target - $slack}]
+    foreach {cell delay} $delay_cells {
+      lassign $delay fast slow
+      if {$fast <= $need + 3} break
+    }
+    set pin [get_pins $name]
+    set data_pin [expr {[lindex [split $name /] end] ne "SI"}]
+    if {$data_pin && [worst_slack max slow -through $pin] < $slow + $setup_reserve} {
+      if {$name ni $hold_left} {
+        lappend hold_left $name
+      }
+      continue
+    }
+    set iterm [[inst_of [file dirname $name]] findITerm [file tail $name]]
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+      -buffer_name eco8_delay_$delays -net_name eco8_delay_net_$delays
+    lappend log "delay eco8_delay_$delays $cell before $name ([format %+.1f $slack] ps)"
+    incr delays
+    incr added
+  }
+  puts "eco8: hold round $round, [dict size $misses] endpoints short, $added delay cells"
+  if {!$added} break
+}
+set_case_analysis 0 [get_ports scan_in*]
+
+# Only the new and moved cells are legalized; the rest stays where it was routed.
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start [$inst getName]] && [$inst getName] ni $moved} {
+    lappend fixed $inst
+  }
+}
+legalize_around $fixed
+set table [global_route_checked -end_incremental -congestion_report_file $out/congestion_eco.rpt]
+global_connect
+
+# the wires of every net whose pins changed or moved
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [lindex [dict get $start $name] 1] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net])} {
+    dict set nets $name $net
+  }
+}
+proc unwire {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+set rewired [unwire [dict values $nets]]
+
+# Detailed routing of the nets without wires. A run can stop with DRT-1231 (a pin without an access point) on a
+# net that the ECO did not touch; that net's wires go too and the router runs again. After three such stops every
+# wire goes, and the router routes the whole top from its global routes, as revision B's route does.
+set_thread_count 12
+set_routing_layers -signal [join $routing_layers -] -clock M4-M6
+set attempts 0
+while 1 {
+  incr attempts
+  utl::teeStringBegin
+  set status [catch {detailed_route -output_drc $out/eco_route_drc.rpt -droute_end_iter 30 -verbose 1} result]
+  set text [utl::teeStringEnd]
+  if {!$status} break
+  set stuck {}
+  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} "$text\n$result"] {
+    set iterm [[inst_of [file dirname $pin]] findITerm [file tail $pin]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend stuck [$iterm getNet]
+    }
+  }
+  if {$attempts >= 4 || ![llength $stuck]} {
+    error "eco8: detailed route stopped: $result"
+  }
+  if {$attempts == 3} {
+    set stuck [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
+  }
+  puts "eco8: detailed route attempt $attempts stopped; wires of [unwire $stuck] more nets removed"
+}
+set counts [regexp -all -inline {Number of violations = (\d+)} $text]
+if {![llength $counts] || [lindex $counts end] != 0} {
+  error "eco8: detailed route left violations ([lindex $counts end])"
+}
+if {![design_is_routed]} {
+  error "eco8: nets left unrouted"
+}
+if {[check_antennas -report_file $out/eco_antenna.rpt]} {
+  error "eco8: antenna violations, see $out/eco_antenna.rpt"
+}
+
+set touched {}
+dict for {name entry} $start {
+  set inst [$block findInst $name]
+  if {[lindex $entry 0] ne [[$inst getMaster] getName]} {
+    dict incr touched swapped
+  } elseif {[lindex $entry 1] ne [$inst getLocation]} {
+    dict incr touched moved
+  }
+}
+dict set touched added [expr {[llength [$block getInsts]] - [dict size $start]}]
+set report [open $out/post_route_eco.rpt a]
+puts $report "edits with cells added or moved: $slvt_swaps cells to SLVT for setup, [llength $moved] port receivers moved, $repeaters repeaters, $delays delay cells; touched instances after the flavour swaps: $touched"
+puts $report "hold endpoints left to these edits: [llength $hold_left] ([join $hold_left {, }])"
+puts $report "wires removed from $rewired nets; detailed route in $attempts attempts, [lindex $counts end] violations"
+puts $report [join $log \n]
+puts $report "\n$table"
+close $report
+write_db $out/eco.odb
