@@ -19,23 +19,10 @@ if {![grt::have_routes]} {
   error "$out/route.odb holds no global routes"
 }
 
-# cells, places and connections before the edits
+# cells and places before the edits
 set start {}
 foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set start_pins {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set start_pins [$net getName] [net_pins $net]
-  }
 }
 set log {}
 
@@ -48,8 +35,9 @@ proc worst_slack {kind corner args} {
 }
 
 # Setup: the cells of each path under the target move to SLVT, from the endpoint back, while the hold slack
-# through each stays above the reserve. A swap keeps the cell's layout, so no wire changes.
-set setup_target 5.0
+# through each stays above the reserve. The targets here allow for the routing of every net again below, which
+# moved slack by up to 7 ps in an earlier top.
+set setup_target 10.0
 set hold_reserve 10.0
 set slvt_swaps 0
 for {set round 1} {$round <= 4} {incr round} {
@@ -132,7 +120,7 @@ set_max_transition $slew_limit [current_design]
 # the functional SDC holds at 0 and sign-off's shift mode times (r17: scan_in[8] -27.5 ps at TT). Delays are the
 # fast corner's, first as estimated and then as measured; setup at a data pin keeps the reserve.
 unset_case_analysis [get_ports scan_in*]
-set hold_target 5.0
+set hold_target 8.0
 set setup_reserve 20.0
 set delay_cells {HB4xp67_ASAP7_75t_L {30 55} HB3xp67_ASAP7_75t_L {22 40} HB2xp67_ASAP7_75t_L {16 29}
   HB1xp67_ASAP7_75t_L {11 19} BUFx2_ASAP7_75t_L {6 12}}
@@ -196,63 +184,26 @@ legalize_around $fixed
 set table [global_route_checked -end_incremental -congestion_report_file $out/congestion_eco.rpt]
 global_connect
 
-# the wires of every net whose pins changed or moved
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start $name] && [lindex [dict get $start $name] 1] eq [$inst getLocation]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
+# The detailed router routes the whole top again from the global routes, as in revision B's route: every
+# incremental route of an ECO on these tops has stopped with DRT-1231 (a pin without an access point) on a net
+# that the ECO did not touch, three times in r15 and twice in r17, each time on another pin.
+set rewired 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net])} {
-    dict set nets $name $net
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rewired
   }
 }
-proc unwire {nets} {
-  set count 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-set rewired [unwire [dict values $nets]]
-
-# Detailed routing of the nets without wires. A run can stop with DRT-1231 (a pin without an access point) on a
-# net that the ECO did not touch; that net's wires go too and the router runs again. After three such stops every
-# wire goes, and the router routes the whole top from its global routes, as revision B's route does.
 set_thread_count 12
 set_routing_layers -signal [join $routing_layers -] -clock M4-M6
-set attempts 0
-while 1 {
-  incr attempts
-  utl::teeStringBegin
-  set status [catch {detailed_route -output_drc $out/eco_route_drc.rpt -droute_end_iter 30 -verbose 1} result]
-  set text [utl::teeStringEnd]
-  if {!$status} break
-  set stuck {}
-  foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} "$text\n$result"] {
-    set iterm [[inst_of [file dirname $pin]] findITerm [file tail $pin]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend stuck [$iterm getNet]
-    }
-  }
-  if {$attempts >= 4 || ![llength $stuck]} {
-    error "eco8: detailed route stopped: $result"
-  }
-  if {$attempts == 3} {
-    set stuck [lmap net [$block getNets] {expr {[$net isSpecial] ? [continue] : $net}}]
-  }
-  puts "eco8: detailed route attempt $attempts stopped; wires of [unwire $stuck] more nets removed"
+utl::teeStringBegin
+set status [catch {detailed_route -output_drc $out/eco_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 30 \
+  -verbose 1} result]
+set text [utl::teeStringEnd]
+if {$status} {
+  error $result
 }
 set counts [regexp -all -inline {Number of violations = (\d+)} $text]
 if {![llength $counts] || [lindex $counts end] != 0} {
@@ -278,7 +229,7 @@ dict set touched added [expr {[llength [$block getInsts]] - [dict size $start]}]
 set report [open $out/post_route_eco.rpt a]
 puts $report "edits with cells added or moved: $slvt_swaps cells to SLVT for setup, [llength $moved] port receivers moved, $repeaters repeaters, $delays delay cells; touched instances after the flavour swaps: $touched"
 puts $report "hold endpoints left to these edits: [llength $hold_left] ([join $hold_left {, }])"
-puts $report "wires removed from $rewired nets; detailed route in $attempts attempts, [lindex $counts end] violations"
+puts $report "detailed route of all $rewired nets again: [lindex $counts end] violations after the last iteration"
 puts $report [join $log \n]
 puts $report "\n$table"
 close $report
