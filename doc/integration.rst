@@ -341,12 +341,15 @@ holds for it, with these differences.
 - Supply: the SoC feeds the M7 straps from its M8 at the six-beam pitch,
   1,917 VDD and 1,846 VSS points on 71 straps a net
   (``signoff/pce_top8_feed.toml``). Each partition draws its own sign-off
-  power (96.4 mW). The drop is not measured yet.
+  power (96.4 mW). Sign-off read 0.58% on VDD and 0.65% on VSS at the
+  top on r17's layout (not signed off), against the 2% share.
 - Known weaknesses, besides the six-beam top's: the readback rule of the
   interface specification (one read outstanding while beams run) matters
-  more with four merge stages (design review DR-17), and the scan input of
-  the westmost lower partition read 385 ps at the global route's estimate
-  (r17).
+  more with four merge stages (design review DR-17). On r17's layout the
+  clock slew at TT reaches 68 ps behind one queue entry's clock gate in
+  column 3 (the limit is 60 ps), and the scan inputs of the two western
+  partitions needed a repeater half way (extracted, the worst cell pin
+  slew is now 305 ps).
 
 Rebuilding
 ----------

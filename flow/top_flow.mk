@@ -6,7 +6,8 @@
 TOP8 := build/pce_top8
 TOP8_JSON ?= designs/pce_top8.json
 
-# level, design description, settings files, further inputs of synthesis, clock tree script, post-route ECO script
+# level, design description, settings files, further inputs of synthesis, clock tree script, post-route ECO
+# script, final stage script
 define top_flow
 build/$(1)/synth.stamp: FORCE
 	@files=$$$$($$(PYTHON) flow/design_files.py $(2)); \
@@ -85,12 +86,13 @@ build/$(1)/eco.stamp: FORCE | build/$(1)/eco_edits.tcl
 build/$(1)/eco.odb: build/$(1)/eco.stamp
 	$$(call openroad,$(1),$(6),eco)
 
-build/$(1)/final.stamp: FORCE | build/$(1)/eco.odb
+build/$(1)/final.stamp: FORCE | build/$(1)/eco.odb $(if $(filter-out top_final,$(7)),build/$(1)/hold_swaps.tcl)
 	@$$(STAMP) $$@ build/$(1)/eco.odb $$(BEAM_VIEWS) flow/top_final.tcl constraints/pce_top_func.sdc \
-	  flow/top_backend.tcl flow/backend.tcl $(3) $$(OPENROAD_INPUTS)
+	  flow/top_backend.tcl flow/backend.tcl $(3) $$(OPENROAD_INPUTS) \
+	  $(if $(filter-out top_final,$(7)),build/$(1)/hold_swaps.tcl flow/$(7).tcl)
 
 build/$(1)/final.odb: build/$(1)/final.stamp
-	$$(call openroad,$(1),top_final,final)
+	$$(call openroad,$(1),$(7),final)
 
 build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb
 
@@ -103,8 +105,17 @@ build/$(1)/final.gds: build/$(1)/gds.stamp
 	$$(call openroad,$(1),top_gds,gds)
 endef
 
-$(eval $(call top_flow,pce_top,$(TOP_JSON),flow/pce_top.tcl,,top_cts,top_eco))
-$(eval $(call top_flow,pce_top8,$(TOP8_JSON),flow/pce_top8.tcl flow/pce_top.tcl,$(TOP8_JSON),top8_cts,top8_eco))
+$(eval $(call top_flow,pce_top,$(TOP_JSON),flow/pce_top.tcl,,top_cts,top_eco,top_final))
+$(eval $(call top_flow,pce_top8,$(TOP8_JSON),flow/pce_top8.tcl flow/pce_top.tcl,$(TOP8_JSON),top8_cts,top8_eco,top8_final))
+
+# The derivative's ECO routes every net again, so the hold that the new route leaves is read once more on its
+# extraction, and the final stage makes the flavour swaps chosen here.
+$(TOP8)/hold_find.stamp: FORCE | $(TOP8)/eco.odb
+	@$(STAMP) $@ $(TOP8)/eco.odb $(BEAM_VIEWS) flow/top8_hold_find.tcl constraints/pce_top_func.sdc \
+	  flow/top_backend.tcl flow/backend.tcl flow/pce_top8.tcl flow/pce_top.tcl $(OPENROAD_INPUTS)
+
+$(TOP8)/hold_swaps.tcl: $(TOP8)/hold_find.stamp
+	$(call openroad,pce_top8,top8_hold_find,hold_find)
 
 synth-top: $(TOP)/synth.v
 

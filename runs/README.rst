@@ -192,3 +192,13 @@ parasitics and propagated clocks, and hold is read at the fast corner.
      - 0
      - 27,564
      - 167,176 (die)
+   * - r17
+     - ``pce_top8``
+     - eight-beam derivative, synthesis to GDS (own clock stage, own post-route ECO routing every net again); sign-off without DRC: setup met, no slew misses, IR 0.65%, LVS pass; hold -1.96 ps FF at two endpoints and clock slew 68 ps at TT left, hold swaps chosen; not signed off
+     - +4.5
+     - 0
+     - -1.96 (FF)
+     - 0
+     - 0 (router)
+     - 37,006
+     - 222,680 (die)

@@ -98,27 +98,32 @@ an estimate too.
 
 `pce_top8` is the top RTL with `BEAMS` = 8 (`designs/pce_top8.json`)
 around eight copies of the released partition, with the six-beam top's
-clocks, port budgets, layers and IR share. It is not signed off: its
-first build (r17) reached the detailed route in this checkout's flow, and
-the release build (`make signoff`, which builds all three products) has
-signed off the partition again and is running the six-beam top's
-sign-off. Figures below are r17's, from the flow's own reports, and rest
-on the global route where so marked.
+clocks, port budgets, layers and IR share. It is not signed off. Its first
+build (r17) went from synthesis to GDS in the working build, with its own
+clock stage and its own post-route ECO, and sign-off (without DRC) left
+two items: hold at FF on two endpoints, which a last swap stage then
+closed, and the clock slew at TT, which is open. The
+release build (`make signoff`) has not yet run its record and release
+runs. Figures below are r17's sign-off reading unless marked.
 
 | target | required | measured | run |
 |---|---|---|---|
-| signed off | `signoff run signoff/pce_top8.toml` passing in both modes, record and release runs | not run yet on a routed layout | |
-| throughput per beam, all eight running | 50 MS/s sustained (`bench_beam_msps`) | 56.751 MS/s for the slowest beam (offered 57) | r17, bench `workload` (sign-off's bench check) |
-| RTL on eight beams | design, bench, coverage, mutants | pass (lines 99.6%, branches 98.3%; mutants 28/30 and 18/20) | r17, `signoff --only` |
+| signed off | `signoff run signoff/pce_top8.toml` passing in both modes, record and release runs | SIGNOFF FAIL: clocks (slew at TT, below); before the hold swaps also slack, and levels (the partition's own run was in another build); DRC, coverage and mutants not run on the layout | r17 |
+| throughput per beam, all eight running | 50 MS/s sustained (`bench_beam_msps`) | 56.751 MS/s for the slowest beam (offered 57) | r17, sign-off's bench check |
+| RTL on eight beams | design, bench, coverage, mutants | pass (lines 99.6%, branches 98.3%; mutants 28/30 and 18/20, before layout) | r17, `signoff --only` |
 | outline | derived from the frozen partition and channels of at most 12 um | 770.202 x 289.116 um (aspect 2.66, plan, section Eight-beam derivative); channels 5.652, 5.604, 5.700 um | r17, floorplan check |
 | spine utilization | (own check, at most 70%) | 27.1% at placement | r17, floorplan check |
-| scan chains | `BEAMS` + 4, pattern through each | 12 chains stitched; shift simulation not run on the routed layout yet | r17 |
-| clock across the levels | each partition's mean within 30 ps of the top's | -18.0 to +13.8 ps at the global route's estimate (first clock stage: -43 ps, fixed in r17) | r17, global route |
-| setup, SS | slack at least 0 | -1.3 ps at the global route with the ports 100 ps inside their budgets (+98.7 ps against `in_*`'s 375 ps) | r17, global route |
-| hold | slack at least 0 | +9.9 ps SS, +1.2 ps FF at the global route | r17, global route |
-| global route | no overflow | 0 overflow | r17 |
-| static IR drop | 2% per rail at the top, from the SoC's feed points | not measured yet (1,917 VDD and 1,846 VSS feed points, `signoff/pce_top8_feed.toml`) | |
-| size | 8 beams, 128 SRAMs | 26,799 synthesized top cells, about 35,800 after the global route, and 8 x 50,572 partition cells | r17 |
+| scan chains | `BEAMS` + 4, pattern through each | 12 chains traced on the final layout; shift simulation not run yet | r17, own checks |
+| setup, SS | slack at least 0 | +4.53 ps | r17, sign-off |
+| clock across the levels | each partition's mean within 30 ps of the top's (own check) | worst -25.7 ps (`u_beam[6]`), at SS before the hold swaps | r17, flat clock check |
+| hold | slack at least 0, every mode and corner | +4.46 ps after the hold-swap stage (-1.96 ps at FF on two endpoints before it) | r17, sign-off's slack check on the final layout |
+| clock slew | 60 ps at TT | 68.0 ps, 32 pins in column 3 | r17, sign-off |
+| port skew | clk_core 41.7 ps, clk_rec 50 ps | 33.7 ps and 10.1 ps (SS) | r17, sign-off |
+| slew, capacitance | 320 ps, Liberty limits | 0 pins over (worst 305.1 ps) | r17, sign-off |
+| static IR drop | 2% per rail at the top, from the SoC's feed points | 0.58% VDD, 0.65% VSS (1,917 and 1,846 feed points) | r17, sign-off |
+| LVS | pass | pass | r17, sign-off |
+| SLVT share | at most 28% (own check) | 2.01% | r17, own check |
+| size | 8 beams, 128 SRAMs | 26,791 synthesized top cells, 37,006 placed, and 8 x 50,572 partition cells | r17 |
 
 ## Test command
 
@@ -198,23 +203,29 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
 
 ## Open items
 
-- Release 1.1 is not signed off. `pce_top8` has not been through sign-off
-  on a routed layout, and its own checks on the final layout (flat timing
-  in both modes at SS and FF with port and pin slews, flat clock, scan
-  shift through the 12 chains, SLVT share, hold buffers by class), its
-  interface slacks from sign-off's tables, its static IR drop and its
-  views have not run. The release build (`make signoff` in a fresh clone)
-  had signed off the partition again and built the six-beam top to GDS
-  (sign-off figures equal to r15's) when this was written; it goes on from
-  its stamps.
+- Release 1.1 is not signed off. On r17's final layout sign-off (DRC,
+  coverage and mutants left out) failed on the clock slew at TT (68.0 ps
+  against 60 ps at 32 register clock pins behind queue-entry clock gates
+  in column 3, where repair put a `BUFx10` on a 53 um leaf; the flow times
+  SS and FF only, and moving the drivers to SLVT reaches only 66.6 ps).
+  Hold at FF (-1.96 ps at two endpoints) was closed by the derivative's
+  hold-swap stage (+4.46 ps in sign-off's slack check), whose report
+  text was corrected after that run and has not been rerun.
+- The derivative's own checks ran on its layout before the hold swaps
+  (floorplan, SLVT share, scan chain traces, flat timing at SS in both
+  modes and shift at FF, flat clock at SS pass; flat timing in `func` at
+  FF fails on the two hold endpoints that the swaps then closed); they
+  have not run on the final layout, nor have the interface slacks from
+  sign-off's tables and the views of the ECO's layout.
 - In the release build the partition's first sign-off run was stopped by
   hand when the bench changed (327a3fc) and run again by the steps that
-  `make signoff` calls, and the derivative's first route was stopped after
-  31 minutes (r17); both go into the release build's run record.
-- `u_beam[1]/scan_in[0]` reads 385 ps of slew at the global route's
-  estimate after its halfway buffer, over the kit's 320 ps; the estimate
-  read 566 ps where extraction read 342 ps in r13, so the routed layout
-  decides (flat timing checks every cell pin).
+  `make signoff` calls; the derivative's first route was stopped after
+  31 minutes (r17), and its release build ran the derivative only to
+  r17's route before its ECO stages existed. The derivative's record and
+  release runs have not run.
+- The derivative's post-route ECO routes every net again (5,641 s),
+  because an incremental route of its edits stopped twice with DRT-1231
+  on pins that it did not touch, as revision B's had.
 - The egress merge shares each stage equally among its inputs, so with
   readback outstanding at every column the westmost beam can fall below
   50 MS/s (design review DR-17). The interface specification asks the host
