@@ -229,6 +229,9 @@ TOP8_CHECKS := CHECKS_DIR=build/checks/top8 FLAT_TOP_DB=$(TOP8)/final.odb SCAN_T
 # B's ECO beside the sign-off of both tops (six jobs each), then revision B's record run, and its release run
 # beside the own checks and views of every product. Every sign-off run is a release run (the release bars,
 # nothing open), each after a run that records its figures.
+# The derivative's sign-off takes six jobs beside the six-beam top's; a make signoff resumed after the other
+# products' runs have passed may give it more (TOP8_SIGNOFF_JOBS=10), since its DRC windows run one a job.
+TOP8_SIGNOFF_JOBS ?= 6
 signoff: RELEASE = 1
 signoff:
 	@mkdir -p build/times; status=0; \
@@ -237,7 +240,7 @@ signoff:
 	$(call timed,top_flows,$(MAKE) --no-print-directory -k -j2 route-top gds-top route-top8 gds-top8) || status=1; \
 	wait $$beam || status=1; \
 	{ $(call SIGNOFF_RUN,pce_top,signoff/pce_top.toml,6) & top=$$!; }; \
-	{ $(call SIGNOFF_RUN,pce_top8,signoff/pce_top8.toml,6) & top8=$$!; }; \
+	{ $(call SIGNOFF_RUN,pce_top8,signoff/pce_top8.toml,$(TOP8_SIGNOFF_JOBS)) & top8=$$!; }; \
 	$(call timed,rev_b_flow,$(MAKE) --no-print-directory route-rev-b gds-rev-b) || status=1; \
 	wait $$top || status=1; \
 	rev_b=""; \
