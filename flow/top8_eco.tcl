@@ -117,36 +117,44 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-
 set_max_transition $slew_limit [current_design]
 
 # Clock slew: sign-off reads the slew at every register clock pin at the typical corner against 60 ps. On r17's
-# ECO'd layout 32 pins were over it and 265 over 50 ps, all on leaf nets of 40 to 100 um (queue entries' gated
-# clocks along the spine, leaves of clk_core) whose driver slew was 16 to 31 ps: the wire made the rest, and the
-# slow corner read only 5 to 20% more than the typical. A leaf whose worst pin reads over the threshold at the
-# slow corner here is cut along its long side into groups of pins at most 30 um long; its driver keeps the group
-# nearest to it and a copy of the driver at each other group's centre, on the same input net, drives that group:
-# the same number of stages, each wire at most about 30 um long.
-set clock_slew_split 45.0
-set clock_group_span 30.0
-set clones 0
-set split_nets 0
-set split {}
+# ECO'd layout 32 pins were over it and 265 over 50 ps, all on leaves of 40 to 100 um whose driver slew was 16 to
+# 31 ps: the wire made the rest, and the slow corner read only 5 to 20% more than the typical. The queue entries'
+# gated leaves along the spine had their driver at one end of a 50 um row of pins (net7314: a BUFx10 at x 687,
+# its 13 pins from x 634 to 685); the leaves of clk_core had theirs near the middle of 70 to 100 um. A leaf whose
+# pins are all clock pins of registers or clock gates, and whose worst pin reads over the threshold at the slow
+# corner here, gets its driver moved to the middle of its pins where it stands in the outer quarters of their
+# span. Where it stands in the middle already (the leaves of clk_core), or where the net into it comes from a
+# delay cell, which could not drive the longer wire, the driver becomes the strongest buffer of the kit,
+# BUFx16f in SLVT. No net is cut or added: r18's first try cut the leaves into 30 um groups with a copy of the
+# driver for each on its input net, and the inner nets of the tree reached 450 ps, the copies of clk_core's leaf
+# buffers hanging on the delay cells that feed those buffers.
+set clock_slew_limit 45.0
+set clock_strongest BUFx16f_ASAP7_75t_SL
+set clock_moved {}
+set clock_upsized 0
+set leaves {}
 foreach port {clk_core clk_rec} {
   foreach name [clock_network_pins $port] {
-    if {![llength [get_pins -quiet $name]] || [get_property [get_pins $name] direction] ne "input"
-        || [get_property [get_pins $name] slew_max] <= $clock_slew_split} continue
-    set iterm [[inst_of [file dirname $name]] findITerm [file tail $name]]
-    set net [$iterm getNet]
-    if {[lsearch -exact $split $net] < 0} {
-      lappend split $net
+    if {![string match */CLK $name] || [get_property [get_pins $name] slew_max] <= $clock_slew_limit} continue
+    set net [[[inst_of [file dirname $name]] findITerm [file tail $name]] getNet]
+    if {[lsearch -exact $leaves $net] < 0} {
+      lappend leaves $net
     }
   }
 }
-foreach net $split {
+foreach net $leaves {
   set driver ""
-  set loads {}
+  set places {}
+  set leaf 1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
+      if {![[[$iterm getInst] getMaster] isSequential]} {
+        set leaf 0
+      }
+      set box [$iterm getBBox]
+      lappend places [list $iterm [$box xCenter] [$box yCenter]]
     }
   }
   set inst [expr {$driver eq "" ? "" : [$driver getInst]}]
@@ -158,75 +166,41 @@ foreach net $split {
       }
     }
   }
-  if {[llength $inputs] != 1 || [llength $loads] < 2} {
-    lappend log "clock net [$net getName] left as it is: driver [expr {$inst eq "" ? "a port" : [[$inst getMaster] getName]}], [llength $loads] loads"
+  if {!$leaf || [llength $inputs] != 1 || [llength $places] < 2} {
+    lappend log "clock net [$net getName] left as it is: [expr {$leaf ? "one pin, or a driver with more inputs than one" : "not a leaf"}]"
     continue
-  }
-  set places {}
-  foreach iterm $loads {
-    set box [$iterm getBBox]
-    lappend places [list $iterm [$box xCenter] [$box yCenter]]
   }
   set xs [lsort -integer [lmap place $places {lindex $place 1}]]
   set ys [lsort -integer [lmap place $places {lindex $place 2}]]
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
-  # groups of pins in a row along the long side, each at most clock_group_span long
-  set groups {}
-  set group {}
-  foreach place [lsort -integer -index $axis $places] {
-    if {[llength $group] && [lindex $place $axis] - [lindex $group 0 $axis] > $clock_group_span * $dbu} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $place
-  }
-  lappend groups $group
-  if {[llength $groups] < 2} {
-    lappend log "clock net [$net getName] left as it is: its pins lie within $clock_group_span um"
-    continue
-  }
-  # the driver keeps the group nearest to it; a copy of it at each other group's centre drives that group
-  set where [$inst getLocation]
-  set keep 0
-  set best ""
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    foreach place [lindex $groups $index] {
-      set distance [expr {abs([lindex $place 1] - [lindex $where 0]) + abs([lindex $place 2] - [lindex $where 1])}]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set keep $index
-      }
-    }
-  }
+  set low [expr {$axis == 1 ? [lindex $xs 0] : [lindex $ys 0]}]
+  set high [expr {$axis == 1 ? [lindex $xs end] : [lindex $ys end]}]
   set master [$inst getMaster]
-  set names {}
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    if {$index == $keep} continue
-    set far [lindex $groups $index]
-    set sx 0
-    set sy 0
-    foreach place $far {
-      incr sx [lindex $place 1]
-      incr sy [lindex $place 2]
+  set box [$driver getBBox]
+  set here [expr {$axis == 1 ? [$box xCenter] : [$box yCenter]}]
+  set span [expr {($high - $low) / double($dbu)}]
+  set centre [expr {($low + $high) / 2}]
+  set feed ""
+  foreach iterm [[[lindex $inputs 0] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set feed [[[$iterm getInst] getMaster] getName]
     }
-    set clone [odb::dbInst_create $block $master eco8_clock_clone_$clones]
-    set clone_net [odb::dbNet_create $block eco8_clock_net_$clones]
-    $clone_net setSigType CLOCK
-    [$clone findITerm [[[lindex $inputs 0] getMTerm] getName]] connect [[lindex $inputs 0] getNet]
-    [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
-    foreach place $far {
-      set iterm [lindex $place 0]
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    $clone setLocation [expr {$sx / [llength $far] - [$master getWidth] / 2}] \
-      [expr {$sy / [llength $far] - [$master getHeight] / 2}]
-    $clone setPlacementStatus PLACED
-    lappend names "eco8_clock_clone_$clones ([llength $far])"
-    incr clones
   }
-  lappend log "clock net [$net getName] ([$master getName], [llength $loads] pins over [format %.1f [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]] um) split: [llength [lindex $groups $keep]] pins kept by [$inst getName], [join $names {, }]"
-  incr split_nets
+  set what [format "clock net %s (%s, %d pins over %.1f um, driver %.1f um off their middle, fed by %s)" [$net getName] \
+    [$master getName] [llength $places] $span [expr {abs($here - $centre) / double($dbu)}] $feed]
+  if {abs($here - $centre) > ($high - $low) / 4 && ![string match HB* $feed]} {
+    $inst setLocation [expr {([lindex $xs 0] + [lindex $xs end]) / 2 - [$master getWidth] / 2}] \
+      [expr {([lindex $ys 0] + [lindex $ys end]) / 2 - [$master getHeight] / 2}]
+    lappend clock_moved [$inst getName]
+    lappend log "$what: driver moved to their middle"
+  } elseif {[string match BUF* [$master getName]] && [$master getName] ne $clock_strongest} {
+    $inst swapMaster [$db findMaster $clock_strongest]
+    lappend clock_moved [$inst getName]
+    incr clock_upsized
+    lappend log "$what: driver to $clock_strongest"
+  } else {
+    lappend log "$what: left as it is"
+  }
 }
 
 # Hold: a delay cell in front of each endpoint under the target at either corner, the scan inputs included, which
@@ -289,7 +263,7 @@ set_case_analysis 0 [get_ports scan_in*]
 # Only the new and moved cells are legalized; the rest stays where it was routed.
 set fixed {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]] && [$inst getName] ni $moved} {
+  if {[dict exists $start [$inst getName]] && [$inst getName] ni $moved && [$inst getName] ni $clock_moved} {
     lappend fixed $inst
   }
 }
@@ -340,7 +314,7 @@ dict for {name entry} $start {
 }
 dict set touched added [expr {[llength [$block getInsts]] - [dict size $start]}]
 set report [open $out/post_route_eco.rpt a]
-puts $report "edits with cells added or moved: $slvt_swaps cells to SLVT for setup, [llength $moved] port receivers moved, $repeaters repeaters, $split_nets clock leaves split by $clones driver copies, $delays delay cells; touched instances after the flavour swaps: $touched"
+puts $report "edits with cells added or moved: $slvt_swaps cells to SLVT for setup, [llength $moved] port receivers moved, $repeaters repeaters, [expr {[llength $clock_moved] - $clock_upsized}] clock leaf drivers moved to the middle of their pins, $clock_upsized to $clock_strongest, $delays delay cells; touched instances after the flavour swaps: $touched"
 puts $report "hold endpoints left to these edits: [llength $hold_left] ([join $hold_left {, }])"
 puts $report "detailed route of all $rewired nets again: [lindex $counts end] violations after the last iteration"
 puts $report [join $log \n]
