@@ -232,15 +232,20 @@ TOP8_CHECKS := CHECKS_DIR=build/checks/top8 FLAT_TOP_DB=$(TOP8)/final.odb SCAN_T
 # The derivative's sign-off takes six jobs beside the six-beam top's; a make signoff resumed after the other
 # products' runs have passed may give it more (TOP8_SIGNOFF_JOBS=10), since its DRC windows run one a job.
 TOP8_SIGNOFF_JOBS ?= 6
+# DERIVATIVE=0 leaves the derivative out (its flow, sign-off, checks and views): a release of the six-beam
+# products alone.
+DERIVATIVE ?= 1
+TOP8_FLOW := $(if $(filter 1,$(DERIVATIVE)),route-top8 gds-top8)
 signoff: RELEASE = 1
 signoff:
 	@mkdir -p build/times; status=0; \
 	$(call timed,pce_beam_flow,$(MAKE) --no-print-directory route-beam) || status=1; \
 	{ $(call SIGNOFF_RUN,pce_beam,signoff/pce_beam.toml,3) & beam=$$!; }; \
-	$(call timed,top_flows,$(MAKE) --no-print-directory -k -j2 route-top gds-top route-top8 gds-top8) || status=1; \
+	$(call timed,top_flows,$(MAKE) --no-print-directory -k -j2 route-top gds-top $(TOP8_FLOW)) || status=1; \
 	wait $$beam || status=1; \
 	{ $(call SIGNOFF_RUN,pce_top,signoff/pce_top.toml,6) & top=$$!; }; \
-	{ $(call SIGNOFF_RUN,pce_top8,signoff/pce_top8.toml,$(TOP8_SIGNOFF_JOBS)) & top8=$$!; }; \
+	top8=""; if test -n "$(TOP8_FLOW)"; then \
+	  { $(call SIGNOFF_RUN,pce_top8,signoff/pce_top8.toml,$(TOP8_SIGNOFF_JOBS)) & top8=$$!; }; fi; \
 	$(call timed,rev_b_flow,$(MAKE) --no-print-directory route-rev-b gds-rev-b) || status=1; \
 	wait $$top || status=1; \
 	rev_b=""; \
@@ -254,9 +259,11 @@ signoff:
 	$(call timed,rev_b_checks,$(MAKE) --no-print-directory -k check-flat-timing check-flat-clock check-scan-top \
 	  check-slvt $(REV_B_CHECKS)) || status=1; \
 	$(call timed,rev_b_views,$(MAKE) --no-print-directory views-rev-b) || status=1; \
-	wait $$top8 || status=1; \
-	$(call timed,top8_checks,$(MAKE) --no-print-directory -k checks-top8 $(TOP8_CHECKS)) || status=1; \
-	$(call timed,top8_views,$(MAKE) --no-print-directory views-top8) || status=1; \
+	if test -n "$$top8"; then \
+	  wait $$top8 || status=1; \
+	  $(call timed,top8_checks,$(MAKE) --no-print-directory -k checks-top8 $(TOP8_CHECKS)) || status=1; \
+	  $(call timed,top8_views,$(MAKE) --no-print-directory views-top8) || status=1; \
+	fi; \
 	if test -n "$$rev_b"; then wait $$rev_b || status=1; fi; \
 	$(MAKE) --no-print-directory stage-times; \
 	exit $$status

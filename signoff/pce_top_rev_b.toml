@@ -1,4 +1,4 @@
-include = ["signoff/pce_top.limits.toml", "signoff/pce_top_feed.toml"]
+include = ["signoff/pce_top_rev_b.limits.toml", "signoff/pce_top_feed.toml"]
 name = "pce_top_rev_b"
 design = "design.json"
 # The top reads six partitions flat in its layout checks, which take longer than the default time-outs allow.
@@ -46,10 +46,6 @@ input_ns = [0.0, 0.333]
 output_ns = [0.0, 0.333]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 8
-
-# Revision B's ingress and egress budgets (458 and 417 ps) stand in eco/pce_top_rev_b_func.sdc, which is what is
-# timed; the sdc check holds them to at least the base's. Port entries here would bind nothing, since the locked
-# limits' entries come first and the first entry that matches a port binds.
 
 # The flow swaps every flop for its scan twin and stitches the chains, which
 # the RTL leaves open (scan_out tied low); functional mode holds scan_en low.

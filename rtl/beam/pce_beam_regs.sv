@@ -234,9 +234,27 @@ module pce_beam_regs
     end
   end
 
-  // shadow set, copied when a block starts
+  // Shadow set, copied when a block starts. A block copies both words of a body
+  // beat or neither: a copy that meets the second word of a beat waits one
+  // cycle, until that word is written. The units read the copy only after the
+  // forward transform.
+  logic beat_open;
+  logic shadow_pending;
+  logic shadow_copy;
+
+  assign beat_open = request_valid && request_write && word_offset[0];
+  assign shadow_copy = (shadow_load || shadow_pending) && !beat_open;
+
   always_ff @(posedge clk) begin
-    if (shadow_load) begin
+    if (!reset_n) begin
+      shadow_pending <= 1'b0;
+    end else begin
+      shadow_pending <= (shadow_load || shadow_pending) && beat_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (shadow_copy) begin
       band_start <= {band_start_register[2], band_start_register[1], band_start_register[0]};
       zone1 <= zone1_register;
       zone2 <= zone2_register;

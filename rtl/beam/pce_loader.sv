@@ -104,6 +104,10 @@ module pce_loader
                                   || (state == FULL && (!run || (end_forced && !head_sweep))));
   assign sample_take = write_beat || drop_beat;
 
+  // A second sweep start in a block is counted in the cycle in which the beat
+  // is taken, so that a read behind it in the input queue sees the count.
+  assign ignored_sweep = write_beat && !start_block && head_sweep && sweep_taken;
+
   // hand-over of a full block
   assign line_end_known = end_forced || !run || head_sample;
   assign hand_over_now = state == FULL && line_end_known && handover_ready && writes_idle;
@@ -124,10 +128,7 @@ module pce_loader
       line_start_cell <= '0;
       zero_overlap <= 1'b0;
       end_forced <= 1'b0;
-      ignored_sweep <= 1'b0;
     end else begin
-      ignored_sweep <= 1'b0;
-
       if (release_set_valid) begin
         set_held[release_set] <= 1'b0;
       end
@@ -145,9 +146,6 @@ module pce_loader
         beat_offset <= beat_offset + 1'b1;
         if (beat_offset == 8'd255) begin
           state <= FULL;
-        end
-        if (head_sweep && sweep_taken) begin
-          ignored_sweep <= 1'b1;
         end
         if (head_sweep && !sweep_taken) begin
           sweep_taken <= 1'b1;

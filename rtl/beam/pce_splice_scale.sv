@@ -49,8 +49,10 @@ module pce_splice_scale (
   logic        negative_limit;
 
   assign incremented = {kept[16], kept} + 18'd1;
-  assign positive_limit = above | (kept == 17'h0FFFF);
-  assign negative_limit = below | (kept == 17'h10000);
+  // kept is compared only for a value that fits, since the low bits of a
+  // value beyond the range say nothing of its sign
+  assign positive_limit = above | (~below & (kept == 17'h0FFFF));
+  assign negative_limit = below | (~above & (kept == 17'h10000));
 
   always_comb begin
     if (positive_limit) part = 16'sd32767;
