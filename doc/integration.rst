@@ -174,9 +174,11 @@ clk_rec    revision B: recording registers, final stage                197.5 to 
 The figures marked final stage come from the flow's own extraction there,
 the average against the top's from flat timing on sign-off's extraction,
 and the skews from sign-off. The Liberty models carry the insertion of the
-delivered layout. Revision B keeps the base's clock cells and connections
-(``check-eco``), but its detailed route laid every wire anew, clock nets
-too, so its insertions differ from the base's by a few ps.
+delivered layout. Revision B keeps the base's clock cells, connections and wires
+(``check-eco``): its detailed route takes the clock nets as they are and
+routes only the other signal nets again. Run r16 came from an earlier
+route that laid the clock nets anew too, so its insertions differ from
+r15's by a few ps.
 
 Resets
 ------

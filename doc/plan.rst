@@ -935,16 +935,23 @@ flop stay as they are. The steps are these:
    margins (35 ps of setup, 10 ps of hold) and SLVT allowed for setup.
    Only new, resized and moved cells are legalized; every other cell is
    locked in place.
-4. Every net whose pins changed or moved loses its wires, and the detailed
-   router routes those nets among the base's unchanged wires. Fill,
-   extraction and the stage report follow, as in the base.
+4. The clock nets keep the base's wires, with their non-default rules.
+   The detailed router takes them as special nets, whose wires it leaves
+   as they are, and the two clock port nets get obstructions one spacing
+   wider than their wires on M4 and above, so that other wires keep their
+   double spacing. Every other signal net is routed again from its global
+   route, since an incremental route on the base's wires stopped at pins
+   without an access point (DRT-1231, run r15). The router's wires then go
+   back into the ECO's database, and each net is compared with them shape
+   by shape. Fill, extraction and the stage report follow, as in the base.
 
 ``signoff/pce_top_rev_b.toml`` holds the base's limits with revision B's
 port budgets and a ``[frozen]`` table against the base's final database
 (clock tree, logic, outline and pin order). ``scripts/eco_check.py`` counts
 the touched instances (added, removed, resized and moved, the recording
 flops aside) against 6% of the base's cells and compares every clock cell,
-its place and every clock net's pins with the base.
+its place, and every clock net's pins and wires (segments, vias and
+non-default rule) with the base.
 
 Eight-beam derivative
 ---------------------

@@ -20,13 +20,17 @@ $(REV_B)/eco.stamp: FORCE | $(TOP)/final.odb
 $(REV_B)/groute.odb: $(REV_B)/eco.stamp
 	$(call rev_b,eco/rev_b.tcl,eco)
 
-# detailed route and final stage of the base, on the ECO's database, with every net routed again from its global
-# route (eco/rev_b_route.tcl gives the reason)
+# detailed route of the base's route script on the ECO's database: the clock nets held with the base's wires as
+# special nets, every other signal net routed again from its global route, and the router's wires put back into
+# the ECO's database (eco/rev_b_route.tcl gives the reason)
 $(REV_B)/route.stamp: FORCE | $(REV_B)/groute.odb
-	@$(STAMP) $@ $(REV_B)/groute.odb eco/rev_b_route.tcl flow/top_route.tcl $(TOP_BACKEND_INPUTS)
+	@$(STAMP) $@ $(REV_B)/groute.odb $(TOP)/final.odb eco/rev_b_hold.py eco/rev_b_route.tcl eco/rev_b_splice.py \
+	  scripts/clock_wires.py flow/top_route.tcl $(TOP_BACKEND_INPUTS)
 
 $(REV_B)/route.odb: $(REV_B)/route.stamp
+	$(call rev_b,-python eco/rev_b_hold.py,route_hold)
 	$(call rev_b,eco/rev_b_route.tcl,route)
+	$(call rev_b,-python eco/rev_b_splice.py,route_splice)
 
 # the base's post-route ECO and setup swaps, on revision B's routes and constraints, with the nets that share their
 # name with an instance named apart (eco/rev_b_names.tcl)
@@ -76,11 +80,11 @@ gds-rev-b: $(REV_B)/final.gds
 check-eco: $(REV_B)/final.odb
 	@openroad -python -no_splash -exit scripts/eco_check.py $(TOP)/final.odb $(REV_B)/final.odb 2>&1 | grep -E '^(PASS|FAIL|Error|Traceback)'
 
-# The check must fail on a moved clock buffer and on 7% of the cells moved.
+# The check must fail on a moved clock buffer, on a clock net routed again and on 7% of the cells moved.
 check-eco-fails: $(TOP)/final.odb
 	@mkdir -p $(CHECKS_DIR)/eco_bad
 	@openroad -python -no_splash -exit scripts/eco_check_bad.py $(TOP)/final.odb $(CHECKS_DIR)/eco_bad 2>&1 | grep -v ORD-0039
-	@for bad in clock_moved over_budget; do \
+	@for bad in clock_moved clock_rerouted over_budget; do \
 	  if openroad -python -no_splash -exit scripts/eco_check.py $(TOP)/final.odb $(CHECKS_DIR)/eco_bad/$$bad.odb \
 	    >$(CHECKS_DIR)/eco_bad/$$bad.log 2>&1; then echo "FAIL eco_check passed $$bad.odb"; exit 1; fi; \
 	  grep '^FAIL' $(CHECKS_DIR)/eco_bad/$$bad.log; done

@@ -1,23 +1,19 @@
-# Revision B's detailed route: the base's route script on the ECO's database, with every net's wires destroyed
-# first and the global routes kept as guides, so that the detailed router routes the whole top again.
-# An incremental detailed route of the ECO, with the untouched nets' base wires kept, stopped three times with
-# DRT-1231 (a pin without an access point), each time on the scan-enable pin of a flop that the ECO did not
-# touch, on a net that kept its base wires (runs/r15 record); routing those nets again only moved the stop to
-# another such pin. The clock nets keep their cells, connections and non-default rule, which is what revision B
-# freezes of the tree.
+# Revision B's detailed route: the base's route script in a session that reads route_held.def (eco/rev_b_hold.py),
+# where the clock nets are special nets with the base's wires and every other signal net is routed again from its
+# global route. An incremental detailed route with the untouched nets' base wires kept stopped three times with
+# DRT-1231 (a pin without an access point) on scan-enable pins of flops that the ECO did not touch (runs/r15
+# record), so those nets are routed again too. The routed database is written as route_signal.odb, whose wires
+# eco/rev_b_splice.py puts into the ECO's database.
 source flow/openroad.tcl
-rename read_db read_db_of_base_script
+rename read_db read_db_of_openroad
 proc read_db {path} {
-  read_db_of_base_script $path
-  set unwired 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unwired
-    }
-  }
-  puts "rev_b_route: wires of $unwired nets destroyed; the detailed router routes every net from its guides"
+  global out
+  read_kit_lefs
+  read_def $out/route_held.def
+  read_guides $out/route_guides.txt
+}
+rename write_db write_db_of_openroad
+proc write_db {path} {
+  write_db_of_openroad [file dirname $path]/route_signal.odb
 }
 source flow/top_route.tcl

@@ -1,4 +1,5 @@
-"""Revision B against the base top: touched instances within 6% of the base, clock cells and connections unchanged.
+"""Revision B against the base top: touched instances within 6% of the base, clock cells, connections and wires
+unchanged.
 
 Run as: openroad -python -exit scripts/eco_check.py BASE.odb REVISION.odb
 """
@@ -7,10 +8,11 @@ import sys
 
 import odb
 
+from clock_wires import clock_network, wire_shapes
+
 BUDGET = 0.06
 # The recording bus's pipeline flops may move and are not counted.
 REC_FLOPS = re.compile(r"^(rec_out_valid_reg|rec_out_data\[\d+\]_reg|u_rec_pass\.stage1_\w+(\[\d+\])?_reg)$")
-CLOCK_PORTS = ("clk_core", "clk_rec")
 
 
 def fail(message):
@@ -45,38 +47,6 @@ def cells(block):
     return found
 
 
-# clock network from each clock port: its cells (buffers, inverters, gates) with place, and every net's pins
-def clock_network(block):
-    network_cells = {}
-    connections = {}
-    for port in CLOCK_PORTS:
-        bterm = block.findBTerm(port)
-        if bterm is None or bterm.getNet() is None:
-            fail(f"no net on clock port {port}")
-        nets = [bterm.getNet()]
-        seen = set()
-        while nets:
-            net = nets.pop()
-            if net.getName() in seen:
-                continue
-            seen.add(net.getName())
-            pins = []
-            for iterm in net.getITerms():
-                inst = iterm.getInst()
-                pins.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
-                if not iterm.isInputSignal():
-                    continue
-                master = inst.getMaster()
-                if master.isBlock() or (master.isSequential() and not master.getName().startswith("ICG")):
-                    continue
-                network_cells[inst.getName()] = (master.getName(), tuple(inst.getLocation()), inst.getOrient())
-                for output in inst.getITerms():
-                    if output.isOutputSignal() and output.getNet() is not None:
-                        nets.append(output.getNet())
-            connections[net.getName()] = sorted(pins)
-    return network_cells, connections
-
-
 if len(sys.argv) != 3:
     fail("usage: eco_check.py BASE.odb REVISION.odb")
 base_db, base = load(sys.argv[1])
@@ -107,8 +77,11 @@ if touched > limit:
     fail(f"{touched} touched instances ({summary}), more than {limit:.0f} (6% of {counted})")
 print(f"PASS eco_touched: {touched} touched instances ({summary}), {100.0 * touched / counted:.2f}% of the base's {counted} cells (at most 6%), recording-bus flops aside")
 
-base_clock_cells, base_connections = clock_network(base)
-revision_clock_cells, revision_connections = clock_network(revision)
+try:
+    base_clock_cells, base_connections = clock_network(base)
+    revision_clock_cells, revision_connections = clock_network(revision)
+except ValueError as error:
+    fail(str(error))
 if not base_clock_cells:
     fail(f"{sys.argv[1]}: no clock cells traced")
 for name in sorted(base_clock_cells.keys() | revision_clock_cells.keys()):
@@ -117,5 +90,13 @@ for name in sorted(base_clock_cells.keys() | revision_clock_cells.keys()):
 for name in sorted(base_connections.keys() | revision_connections.keys()):
     if base_connections.get(name) != revision_connections.get(name):
         fail(f"clock net {name} differs in its pins")
+shapes = 0
+for name in sorted(base_connections):
+    base_shapes = wire_shapes(base.findNet(name))
+    if not base_shapes:
+        fail(f"clock net {name} has no wires in the base")
+    if wire_shapes(revision.findNet(name)) != base_shapes:
+        fail(f"clock net {name} differs in its wires (segments, vias or non-default rule)")
+    shapes += len(base_shapes)
 pins = sum(len(value) for value in base_connections.values())
-print(f"PASS eco_clock: {len(base_clock_cells)} clock cells with their places and {len(base_connections)} clock nets ({pins} pins) identical to the base")
+print(f"PASS eco_clock: {len(base_clock_cells)} clock cells with their places and {len(base_connections)} clock nets ({pins} pins, {shapes} wire shapes) identical to the base")
