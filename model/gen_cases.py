@@ -408,7 +408,50 @@ def case_spectra():
     case.read(0, pce.BLOCKS, 2)
     case.read(1, pce.BLOCKS, 2)
     case.read(2, pce.BLOCKS, 2)
+
+    # Beams 3 and 4: band 0 parts beyond the clip whose value shifted by u - 1
+    # ends in 0x0FFFF (negative) or 0x10000 (positive) in its low 17 bits. The
+    # impulse on cell 100 sets E_0 = 8. On beam 3, r_0 = 65,332 and u = 11, and
+    # cell 40 comes out of the band as 5083 - 5136j, whose imaginary part
+    # shifted by 10 is -327,681. On beam 4, r_0 = 52,134 and u = 13, and cell 40
+    # is 5149 - 5149j, which rounds to 32,768 - 32,768j. Cell 70 has the signs
+    # the other way round.
+    clip_beams = {
+        3: (32870, 12, {40: 5084 - 5137j, 70: -5138 + 5137j, 100: 16000}, [(40, 1), (70, 0), (70, 1)]),
+        4: (41191, 10, {40: 5149 - 5150j, 70: -5150 + 5149j, 100: 16160}, [(40, 0), (40, 1), (70, 0), (70, 1)]),
+    }
+    streams = {}
+    for b, (noise_init, g, impulses, parts) in clip_beams.items():
+        settings = beam_settings([0, 256, 512], [ones] * 3, 0xFFFF, 0xFFFF, 0, 0, g, noise_init)
+        block = impulse_block({4 * c: value for c, value in impulses.items()})
+        check_clip_parts(block, settings, through, parts)
+        case.load_memories(b, [through] * 3, pce.twiddle_table())
+        case.configure(b, settings)
+        streams[b] = Stream(to_words(np.concatenate([block, np.zeros(4)])), [0, 512])
+    for b in streams:
+        case.set_run(b, 1)
+    round_robin(case, streams, {b: 256 + 1 for b in streams})
     return case
+
+
+def check_clip_parts(block, settings, replica, parts):
+    """Refuses a first block unless each (cell, part) given, 0 for I and 1 for Q, is beyond the clip
+    with the low 17 bits of its value shifted by u - 1 at 0x0FFFF (negative) or 0x10000 (positive)."""
+    regs = dict(pce.PROCESSING_RESET)
+    regs.update(settings)
+    memory = {"replica": [replica] * 3, "twiddle": pce.twiddle_table()}
+    zeros = np.zeros(pce.HALF, dtype=np.int64)
+    x_re, x_im = pce.words_to_arrays(to_words(block))
+    y_re, y_im, exponent = pce.transform_block(np.concatenate([zeros, x_re]), np.concatenate([zeros, x_im]),
+                                               regs, memory)[0]
+    recip, q = pce.reciprocal(regs[pce.NOISE_INIT])
+    u = 16 + q - exponent - ((regs[pce.NOISE] >> 8) & 0xF)
+    for c, part in parts:
+        index = pce.BITREV8[pce.HALF // 4 + c]
+        y = int((y_re, y_im)[part][index])
+        shifted = (y * recip) >> (u - 1)
+        assert shifted < -0x10000 or shifted > 0xFFFF, f"cell {c}: {y} within the clip"
+        assert shifted & 0x1FFFF == (0x10000 if y > 0 else 0x0FFFF), f"cell {c}: {y} shifted to {shifted:#x}"
 
 
 def case_egress_stall():
@@ -686,6 +729,15 @@ def case_config():
     case.read(7, pce.ZONE1, 3)
     case.idle(pce.SETTLE_MARGIN + 10)
     case.read(7, pce.BEAM_STATUS, 1, is_global=True)
+
+    # Ignored sweep starts read right behind the last of them. The beats go
+    # back to back, so the read reaches the head of the beam's input queue in
+    # the cycle after the loader takes the last start.
+    words = random_words(8)
+    case.set_run(2, 1)
+    for n, kind in enumerate((1, 0, 1, 1)):
+        case.beat(kind, 2, words[2 * n] | (words[2 * n + 1] << 32))
+    case.read(2, pce.ERRORS, 1)
     return case
 
 

@@ -15,11 +15,11 @@ set, 8 for `pce_top8`).
 | run | what it checks |
 |---|---|
 | `workload` | every beam built streaming at 57 MS/s with sweeps of 1,124, 1,360, 1,126 and 1,132 samples, register reads during traffic; every beam must sustain 50 MS/s and every block meet the start bound below; prints `FIGURE beam_msps` (the slowest beam) and `FIGURE fft_loop_cycles` |
-| `spectra` | impulses, tones, chirps, the overflow pair of the plan, masks and a wrapping band start, a band-0-only tone |
+| `spectra` | impulses, tones, chirps, the overflow pair of the plan, masks and a wrapping band start, a band-0-only tone, cell parts beyond the clip on beams 3 and 4 whose value shifted by `u - 1` ends in 0x0FFFF (negative) or 0x10000 (positive) in its low 17 bits |
 | `egress_stall` | `out_ready` low for 20,000 cycles in mid-traffic; no cell lost |
 | `core_reset` | `rst_core_n` in mid-packet and mid-sweep, a read in the first beat after it |
 | `stop_reload` | a beam stopped and reloaded while its samples keep coming, refused memory writes, a register write in mid-block |
-| `config` | every register, odd-length bursts, parser errors, beams 6 and 7 (not built with six beams, stopped with eight) |
+| `config` | every register, odd-length bursts, parser errors, beams 6 and 7 (not built with six beams, stopped with eight), a read of `ERRORS` right behind two ignored sweep starts, all beats back to back |
 | `rec_pass` | the recording bus alone |
 | `resets` (three seeds) | each reset alone and both together at their minimum lengths from a random start, at each cycle of a handshake, port levels during reset |
 | `short` | one beam, two blocks, busy status while a block runs |
