@@ -185,8 +185,8 @@ with an event model of the slots. It found the outline's figures inexact
      - medium
      - No change to the released merge. The interface specification asks
        the host to keep one read outstanding while beams run, which leaves
-       the splice at least 1/4 beat a cycle; the plan's egress section
-       states the limit.
+       the splice at least one beat every 8 cycles; the plan's egress
+       section states the limit.
      - not covered by a run: no bench run loads the chain with readback from
        every column (``workload`` checks 50 MS/s a beam without such a load)
    * - DR-18
@@ -197,7 +197,7 @@ with an event model of the slots. It found the outline's figures inexact
      - The plan states the bound as (``BEAMS`` - 1) x 768 cycles from the
        hand-over at the nominal rate, 5,376 with eight beams.
      - ``workload`` (the bench asserts the time from hand-over to a block's
-       last cell: at most 15,210 cycles on eight beams, 15,180 seen)
+       last cell: at most 15,346 cycles on eight beams, 15,180 seen)
    * - DR-19
      - The derivative is about 436,000 placed cells, where the requirements
        plan one design of about 230,000 and section Size chose six beams for

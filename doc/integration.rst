@@ -187,7 +187,7 @@ Both resets are active low and asserted asynchronously. Each goes through
 a three-stage synchronizer in its own domain and is then distributed as a
 synchronous reset, so its clock must run during the minimum low time. The
 logic enters reset three cycles after the port falls and leaves it three
-cycles after the port rises, and the partitions follow six ``clk_core``
+cycles after the port rises, and the partitions follow seven ``clk_core``
 cycles later (the interface specification, section Reset).
 
 ==============  ======================  ==========================================================

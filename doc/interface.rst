@@ -127,9 +127,10 @@ cells; sweeps of 5,002 samples give lines of 1,250 and 1,251 cells in turn.
 Egress packs cells two to a beat, low word first, in range order. Every line
 and every block start on a new beat, so a beat never holds cells of two
 blocks or two lines. A beat that holds only one cell has ``out_type`` 1, and
-its high word is zero. ``out_last`` marks the last beat of a line. Lines
-leave in sweep order for each beam, and beats of different beams
-interleave freely.
+its high word is zero. ``out_last`` marks the last beat of a line. A sweep
+that holds no cell gives no beat, for example a sweep start at sample 510
+of a block followed by one at sample 0 of the next block. Lines leave in
+sweep order for each beam, and beats of different beams interleave freely.
 
 The line end is known only from the beat that follows a block. A full block
 therefore waits until the beam's next sample beat has reached the partition
@@ -193,8 +194,12 @@ Order
 Requests to one beam (samples, writes and reads) take effect in ingress
 order: a write is applied after every earlier sample beat of that beam has
 been written into its block, and before any later one. Requests to
-different beams are independent. A global read is answered before any later
-ingress beat is taken, but it does not wait for beam requests ahead of it. Readback beats and range beats of one beam may
+different beams are independent. The words of a request take effect one at
+a time in address order, so a stop can fall between two memory words of one
+request, and a read that covers ``ERRORS`` and then memory words that it has
+refused returns ``ERRORS`` without its own refusals. A global read is
+answered before any later ingress beat is taken, but it does not wait for
+beam requests ahead of it. Readback beats and range beats of one beam may
 interleave on egress in any order. Each response and each range line keeps
 its own order.
 
@@ -204,6 +209,15 @@ keep one read outstanding at a time, sending a read only after the last
 beat of the previous response. With reads outstanding at every column, a
 beam in the westmost column can fall below 50 MS/s (plan, section Egress),
 although no beat is lost or changed.
+
+With each beam's beats evenly spaced at the nominal rate, ``out_ready`` high
+and one read outstanding, ``in_ready`` stays low for at most 385 cycles. A
+global read of 256 words takes that long when a splice shares the egress
+chain with it: 255 cycles for its 128 beats at one every two cycles, and two
+more for each of the splice's 65 range beats. A burst of one beam's beats
+during a read of that beam can hold ingress longer, because its samples wait
+behind the read until the response has been sent, and a beat of the beam
+holds ingress once its queues are full.
 
 Beam address map
 ----------------
@@ -222,7 +236,8 @@ Addresses are 32-bit word addresses within a beam.
      - ``CTRL``
      - rw
      - 0
-     - bit 0 ``run``: the beam processes samples while set
+     - bit 0 ``run``: the beam processes samples while set; writing 1 while
+       ``run`` is set changes nothing
    * - 0x0001
      - ``STATUS``
      - ro
@@ -261,7 +276,9 @@ Addresses are 32-bit word addresses within a beam.
      - ``ZONE2``
      - rw
      - 512
-     - 15:0 first range cell of the long band
+     - 15:0 first range cell of the long band; the zones are taken in order,
+       so with ``ZONE1`` >= ``ZONE2`` band 1 is never chosen and band 2
+       starts at ``ZONE1``
    * - 0x000D
      - ``WINDOW``
      - rw
@@ -322,10 +339,12 @@ Register writes and blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The processing registers (0x0008 to 0x0027) are copied as one set when the
-sequencer starts a block, and that copy serves the whole block from its
-band routing to its last range cell. A write takes effect with the first
-block started after it. ``run`` takes effect at once, in ingress order with
-the beam's samples.
+sequencer starts a block, and that copy serves the whole block from its band
+routing to its last range cell. A write takes effect with the first block
+started after it. A block copies both words of a body beat or neither, and a
+block started between two body beats of one packet copies the words of the
+earlier beats. ``run`` takes effect at once, in ingress order with the
+beam's samples.
 
 Stopping and starting a beam
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -342,7 +361,9 @@ Every line therefore ends with ``out_last``.
 
 Setting ``run`` makes the beam wait for the next sweep start. Its first
 block then starts the grid, reads zeros for its overlap half, and loads
-``NOISE_INIT`` into the three noise estimates.
+``NOISE_INIT`` into the three noise estimates. Setting ``run`` again before
+the beam is stopped does not cancel the stop: the last block is completed
+and ends its line, and the beam then waits for the next sweep start.
 
 A memory word may be written or read only while the beam is stopped. A
 write while it is not stopped leaves the memory unchanged, a read returns
@@ -394,7 +415,8 @@ Reset
 Each reset is taken through a three-stage synchronizer in its own domain.
 The logic behind it enters reset three cycles after the port falls and
 leaves it three cycles after the port rises, plus the pipeline to the
-partitions (six more ``clk_core`` cycles).
+partitions (seven more ``clk_core`` cycles). Cycle ``n`` is the clock period
+that begins at the ``n``-th rising edge after the port changes.
 
 .. list-table::
    :header-rows: 1
@@ -418,10 +440,16 @@ partitions (six more ``clk_core`` cycles).
 
 The minimum covers the synchronizer, the reset pipeline to the partitions,
 and the deepest pipeline behind a clock gate, whose gates stay open while
-their reset is asserted. Beats taken in the three cycles before a reset
-reaches the logic are lost. After ``rst_core_n`` rises, ``in_ready`` rises
-within 8 cycles, and the first beat then taken is handled normally, even
-while the reset is still on its way to the partitions.
+their reset is asserted. A beat taken after the port falls is lost. A
+request taken before takes effect if the logic that carries it out (a beam's
+register file, or the global registers) has done so when the reset reaches
+that logic, which is seven cycles later in the partitions than at the top.
+Every request still queued then is dropped, at the top or in a partition's
+input queue, for example a memory write queued behind a read that waits for
+egress room. Since the reset returns every register to its reset value, only
+the memories show which requests took effect. After ``rst_core_n`` rises,
+``in_ready`` rises within 8 cycles, and the first beat then taken is handled
+normally, even while the reset is still on its way to the partitions.
 
 From the end of reset every output but the data buses is known:
 ``out_type``, ``out_beam`` and ``out_last`` read zero until the first beat

@@ -161,7 +161,9 @@ after a start). With ``N = max(N_b, 1)``, ``q`` the position of its leading
 one and ``M`` its top 16 bits (``N >> (q - 15)`` or ``N << (15 - q)``), the
 reciprocal is ``r_b = min(floor(2^31 / M), 65535)``.
 
-The zone picks one band: 0 for ``r < ZONE1``, 1 for ``r < ZONE2``, 2 beyond.
+The zone picks one band: 0 for ``r < ZONE1``, 1 for ``r < ZONE2``, 2 beyond,
+in that order, so with ``ZONE1 >= ZONE2`` band 1 is never chosen and band 2
+starts at ``ZONE1``.
 The output cell is the chosen band's ``y`` scaled to ``y * 2^E_b * 2^g / N``,
 that is, with ``u = 16 + q - E_b - g``:
 
@@ -355,7 +357,8 @@ step, beam 7 finishes a block 5,376 + 9,802 = 15,178 cycles after its
 hand-over, 2,890 cycles into the next block period, and the slots still
 keep the bound. The testbench asserts the bound at the ports, as the time
 from a hand-over to the block's last cell (section Sequencer). The last block of a stopped beam is finished within 5,375 +
-9,802 cycles of its start, so the beam is stopped within 40,000 cycles of
+9,802 + 136 cycles of its start (136 for a read that its own partition
+answers during the splice, section Egress), so the beam is stopped within 40,000 cycles of
 the beat that completed that block, with a margin of more than a block
 period for a previous block still in flight.
 
@@ -478,12 +481,16 @@ up to 114 cycles in the bench, and every beam still sustains the offered
 rate.
 
 The testbench checks the wait at the ports. While ``out_ready`` stays high,
-a block's last cell must leave within (``BEAMS`` - 1) x 768 + 9,802 + 32
-cycles of the later of its hand-over and the previous block's last cell
-(section Schedule per block for the 9,802, and 32 cycles for the hand-over,
-status and egress registers). That is 13,674 cycles with six beams and
-15,210 with eight. In the eight-beam workload every beam waits at once and
-the last of them, beam 7, leaves its first block after 15,180 cycles.
+a block's last cell must leave within (``BEAMS`` - 1) x 768 + 9,802 + 136 +
+32 cycles of the later of its hand-over and the previous block's last cell.
+The hand-over is, at the ports, the cycle in which ingress takes the beam's
+next sample beat after the block, or the write that clears ``run``. The
+9,802 cycles are the schedule of section Schedule per block, the 136 cycles
+what a read answered by the splicing partition adds to its splice (section
+Egress), and 32 cycles cover the hand-over, status and egress registers.
+That is 13,810 cycles with six beams and 15,346 with eight. In the
+eight-beam workload every beam waits at once and the last of them, beam 7,
+leaves its first block after 15,180 cycles.
 
 Egress
 ~~~~~~
@@ -532,11 +539,27 @@ beams): its splice takes 10,530 or 3,510 cycles and the beam falls to 31 or
 the released RTL, so the rule is on the host instead: while beams run, it
 keeps one read outstanding at a time (interface specification, section
 Order). Then at most two sources use the chain, the splicing partition and
-the one answering the read, and the splice gets at least 1/4 beat a cycle,
-260 cycles for its 65 beats. In normal operation only one partition splices
-at a time, at one beat every six cycles. The workload checks that every
-beam sustains at least 50 MS/s; no run loads the chain with readback from
-every column.
+the one answering the read.
+
+The narrowest point is then the splicing partition's own link, when the
+partition answers the read itself. The top's egress buffer raises
+``rng_ready`` only while its four entries and its edge register are empty,
+and ``rng_ready`` and the beats each take two registers between the buffer
+and the output mux. The link therefore carries four beats and then waits
+until the merge, at one beat every two cycles, has emptied the buffer: four
+beats a round of 12 cycles, of which the output mux gives every second one
+to readback. The splicer holds at most three beats reserved in its queue,
+and a beat reserved once one of them is taken reaches the queue up to 17
+cycles after that take (when the zone has chosen band 2), after the next
+round has closed. Each of the three places is therefore used every second
+round, and the range beats leave three every 24 cycles, one every 8 cycles
+where the splicer issues one every 6. The splice's 65 beats then take 65 x 8
+= 520 cycles instead of 3 x 128 = 384, and the block ends up to 136 cycles
+later (section Sequencer). A read answered elsewhere leaves the link to the
+range beats and costs the splice a few cycles at most. In normal operation
+only one partition splices at a time. The workload checks that every beam
+sustains at least 50 MS/s; no run loads the chain with readback from every
+column.
 
 Clocks, resets and scan
 -----------------------
@@ -590,20 +613,21 @@ clocks.
 
 Each reset is synchronized in its own domain by three flops (the first a
 plain kit flop, the others scan flops) and distributed as a synchronous
-reset. In test mode each reset port goes around its synchronizer straight
-to the reset net, so that the tester controls the reset that the logic sees
+reset. In test mode each reset port goes around its synchronizer straight to
+the reset net, so that the tester controls the reset that the logic sees
 during capture. The synchronizer's second and third stages are on the scan
 chains, and the first stage, a plain flop, is left off them. In shift mode
 the two ports therefore reach 318 registers' data inputs through the reset
-logic, and the SDC bounds those paths to one shift period with hold left
-out (636 of the top's 644 excepted endpoints in r10). The ``clk_core``
-reset reaches the partitions through five pipeline registers along the
-spine, and each partition registers it once more and spreads it through
-two stages. The minimum low time of ``rst_core_n`` covers the synchronizer
-(3 cycles), the spine pipeline (5), the partition's edge and spread (3),
-and a flush of the engine's unreset pipeline (12), 23 cycles, rounded
-up to 32. ``rst_rec_n`` needs the synchronizer and one cycle to clear
-both stages, 4 cycles, rounded up to 8.
+logic, and the SDC bounds those paths to one shift period with hold left out
+(636 of the top's 644 excepted endpoints in r10). The ``clk_core`` reset
+reaches the partitions through five pipeline registers along the spine
+(three at the centre, one a column and one a partition), and each partition
+registers it twice more, at its edge and in front of its spread. The minimum
+low time of ``rst_core_n`` covers the synchronizer (3 cycles), the spine
+pipeline (5), the partition's edge and spread (2), and a flush of the
+engine's unreset pipeline (12), 22 cycles, rounded up to 32. ``rst_rec_n``
+needs the synchronizer and one cycle to clear both stages, 4 cycles, rounded
+up to 8.
 
 Every flop is a scan flop except the first stage of each synchronizer. Each
 partition has four chains, stitched by location. The top has ``BEAMS + 4``

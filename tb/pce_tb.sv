@@ -28,7 +28,8 @@ module pce_tb;
   localparam int REFUSED_BULK = 65534;
   localparam int CELLS_PER_BLOCK = 128;
   localparam int SLOT_CYCLES = 768;
-  localparam int BLOCK_CYCLES = 9802;
+  // schedule per block, and a splice slowed by a read of its own beam
+  localparam int BLOCK_CYCLES = 9802 + 136;
   localparam real REQUIRED_MSPS = 50.0;
 
   // Hand-over and status registers, the egress pipeline and a readback beat

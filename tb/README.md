@@ -53,14 +53,17 @@ other beam, so the eight-beam workload meets the longest wait of the plan
 ## Start bound
 
 While `out_ready` stays high (`workload` and the case part of `limits`),
-each block's last cell must leave within (BEAMS - 1) x 768 + 9,802 + 32
-cycles of the later of its hand-over (the beam's next sample beat taken at
-ingress) and the last cell of the beam's previous block: 13,674 cycles with
-six beams and 15,210 with eight. The largest seen are 12,895 cycles (six
-beams, beam 5) and 15,180 (eight beams, beam 7). A copy of the design whose
-sequencer spaces its slots 776 cycles apart fails the eight-beam workload
-on beam 7's first block (15,236 cycles), and one with 1,600-cycle slots
-fails this check and the rate check (45.3 MS/s a beam).
+each block's last cell must leave within (BEAMS - 1) x 768 + 9,802 + 136 +
+32 cycles of the later of its hand-over (the beam's next sample beat taken
+at ingress) and the last cell of the beam's previous block: 13,810 cycles
+with six beams and 15,346 with eight. The 136 cycles are what a read
+answered by the splicing partition adds to its splice (plan, section
+Egress). The largest seen are 12,895 cycles (six beams, beam 5) and 15,180
+(eight beams, beam 7). A copy of the design whose sequencer spaces its
+slots 792 cycles apart fails the eight-beam workload on beam 7's first
+block (15,348 cycles), one with 784-cycle slots passes it (15,292), and one
+with 1,600-cycle slots fails this check and the rate check (45.3 MS/s a
+beam).
 
 ## The `limits` run
 
@@ -141,9 +144,10 @@ against the specification:
   ignores at most 255 sweep starts, so saturation needs at least 257
   processed blocks, about 2.5 million cycles.
 - On six beams the workload's last beam hands its first block over 714
-  cycles after beam 0, so the start bound has about 780 cycles to spare
-  there and a slightly slower sequencer would pass; the eight-beam
-  workload meets the bound within 30 cycles.
+  cycles after beam 0, so the start bound has about 900 cycles to spare
+  there and a slightly slower sequencer would pass. The eight-beam
+  workload meets the bound within 166 cycles, because no run reads the
+  splicing beam through a whole splice, which the bound allows for.
 - Clock gates are checked only through their effect on the ports. The
   bench may not reach inside the design, so a gate that stays open or
   closes early with no functional effect goes unseen.
