@@ -202,3 +202,13 @@ parasitics and propagated clocks, and hold is read at the fast corner.
      - 0 (router)
      - 37,006
      - 222,680 (die)
+   * - r18
+     - ``pce_top8``
+     - the derivative's clock leaves in its post-route ECO: leaves cut in groups (setup -155.8 ps, hold -133.4 ps, clock inputs at 452 ps: rejected), then drivers moved or made stronger (route clean; its final stage stopped by the session's end, build lost); no sign-off reading
+     - -155.8 (first try)
+     -
+     - -133.4 (first try, SS)
+     - 0
+     - 0 (router)
+     -
+     - 222,680 (die)
