@@ -1112,6 +1112,7 @@ module pce_tb;
       "rec_pass": run_rec_pass();
       "resets": run_resets();
       "limits": run_limits();
+      "stop_reload": run_stop_reload();
       "": begin
         report_error("no +test=NAME");
         finish_fail();
@@ -1717,6 +1718,338 @@ module pce_tb;
     check_queue_fill();
     saturate_counters();
     check_start_order();
+    drain("end");
+  endtask
+
+  // Register copy at a block start. One beam runs on a level of 2,048 with a
+  // tone of 1,024 at bin 32, and each band passes a single bin through a
+  // replica word of its own phase, so that every cell shows its band: (+M, 0)
+  // from band 0, (0, +M) from band 1 and (-M, 0) from band 2, M being 2,048 in
+  // the first block (zero overlap) and 4,096 after it. One range line runs
+  // through every block, so block k starts at range 128 k.
+  localparam int COPY_LEVEL = 2048;
+  localparam int COPY_TONE = 1024;
+  localparam int COPY_TONE_BIN = 32;
+  localparam int COPY_TOLERANCE = 8;
+  localparam int COPY_FIRST_DELAY = 2;
+  localparam int COPY_LAST_DELAY = 8;
+  localparam int COPY_DELAYS = COPY_LAST_DELAY - COPY_FIRST_DELAY + 1;
+  localparam int COPY_SETTLE = 40;
+  localparam int COPY_ZONE1 = 40;
+  localparam int COPY_ZONE2 = 90;
+  localparam logic [9:0] COPY_BAND1_START = 10'd944;
+  localparam logic [31:0] COPY_LEVEL_BIT = 32'h0001_0000;
+
+  // outcomes of a block
+  localparam int COPY_OLD = 0;
+  localparam int COPY_NEW = 1;
+  localparam int COPY_SPLIT = 2;
+  localparam int COPY_OTHER = 3;
+
+  typedef logic [31:0] word_list_t[$];
+
+  logic [2:0] copy_beam = '0;
+  bit copy_capture = 1'b0;
+  logic [31:0] copy_cells[$];
+
+  always @(posedge clk_core)
+    if (copy_capture && out_valid && out_ready && out_type <= 2'd1 && out_beam == copy_beam) begin
+      copy_cells.push_back(out_data[31:0]);
+      if (out_type == 2'd0)
+        copy_cells.push_back(out_data[63:32]);
+    end
+
+  function automatic logic [31:0] copy_sample(int n);
+    real angle;
+    int re;
+    int im;
+    angle = 2.0 * 3.141592653589793 * real'(COPY_TONE_BIN * (n % 1024)) / 1024.0;
+    re = COPY_LEVEL + $rtoi($floor(COPY_TONE * $cos(angle) + 0.5));
+    im = $rtoi($floor(COPY_TONE * $sin(angle) + 0.5));
+    return {16'(im), 16'(re)};
+  endfunction
+
+  // The tone repeats every 32 samples, so every block carries the same beats.
+  function automatic logic [63:0] copy_beat(int index);
+    return {copy_sample(2 * index + 1), copy_sample(2 * index)};
+  endfunction
+
+  function automatic word_list_t twiddle_words();
+    word_list_t words;
+    real angle;
+    int re;
+    int im;
+    for (int t = 0; t < 256; t++) begin
+      angle = 2.0 * 3.141592653589793 * real'(t) / 1024.0;
+      re = $rtoi($floor(32767.0 * $cos(angle) + 0.5));
+      im = $rtoi($floor(-32767.0 * $sin(angle) + 0.5));
+      words.push_back({16'(im), 16'(re)});
+    end
+    return words;
+  endfunction
+
+  // Replica bin 0 of band 0 is +16384, of band 1 +16384j and of band 2
+  // -16384. Band 1 also has +16384 at bins 80 and 112 for the mask steps.
+  function automatic word_list_t replica_words(int band);
+    word_list_t words;
+    for (int m = 0; m < 256; m++)
+      words.push_back(32'h0);
+    case (band)
+      0: words[0] = 32'h0000_4000;
+      1: begin
+        words[0] = 32'h4000_0000;
+        words[80] = 32'h0000_4000;
+        words[112] = 32'h0000_4000;
+      end
+      default: words[0] = 32'h0000_C000;
+    endcase
+    return words;
+  endfunction
+
+  // The 32 processing registers from 0x0008. Every band starts at bin 0 and
+  // passes that bin alone, the noise window is empty and both zones are 0.
+  // The mask set sends every cell to band 1 and starts band 1 at bin 944, so
+  // that the level falls in its bin 80 (MASK1 word 2) and the tone in bin 112
+  // (word 3); the level's bit is set and the tone's clear, or the reverse.
+  function automatic word_list_t copy_settings(bit mask_set, bit tone);
+    word_list_t words;
+    for (int i = 0; i < 32; i++)
+      words.push_back(32'h0);
+    words[6] = 32'h0000_0804;
+    words[7] = 32'h0001_0000;
+    words[8] = 32'h1;
+    words[24] = 32'h1;
+    if (mask_set) begin
+      words[1] = 32'(COPY_BAND1_START);
+      words[4] = 32'h0000_FFFF;
+      words[18] = tone ? 32'h0 : COPY_LEVEL_BIT;
+      words[19] = tone ? COPY_LEVEL_BIT : 32'h0;
+    end else
+      words[16] = 32'h1;
+    return words;
+  endfunction
+
+  function automatic bit near(int value, int target);
+    return value >= target - COPY_TOLERANCE && value <= target + COPY_TOLERANCE;
+  endfunction
+
+  function automatic int cell_band(logic [31:0] word, int level);
+    int re;
+    int im;
+    re = int'(signed'(word[15:0]));
+    im = int'(signed'(word[31:16]));
+    if (near(re, level) && near(im, 0))
+      return 0;
+    if (near(re, 0) && near(im, level))
+      return 1;
+    if (near(re, -level) && near(im, 0))
+      return 2;
+    return -1;
+  endfunction
+
+  // cells of one block as runs of bands, for the log
+  function automatic string band_runs(int bands[CELLS_PER_BLOCK]);
+    string text;
+    int first;
+    text = "";
+    first = 0;
+    for (int c = 1; c <= CELLS_PER_BLOCK; c++)
+      if (c == CELLS_PER_BLOCK || bands[c] != bands[first]) begin
+        text = {text, (first == 0) ? "" : ", ", $sformatf("%0d-%0d ", first, c - 1),
+                (bands[first] < 0) ? "no band" : $sformatf("band %0d", bands[first])};
+        first = c;
+      end
+    return text;
+  endfunction
+
+  // A block with new zones has cells 0 to 39 from band 0, 40 to 89 from
+  // band 1 and the rest from band 2; with old zones every cell is from band 2.
+  function automatic int zone_outcome(int block, output string runs);
+    int bands[CELLS_PER_BLOCK];
+    bit old_set;
+    bit new_set;
+    bit split;
+    old_set = 1'b1;
+    new_set = 1'b1;
+    split = 1'b1;
+    for (int c = 0; c < CELLS_PER_BLOCK; c++) begin
+      bands[c] = cell_band(copy_cells[block * CELLS_PER_BLOCK + c], (block == 0) ? COPY_LEVEL : 2 * COPY_LEVEL);
+      old_set &= bands[c] == 2;
+      new_set &= bands[c] == ((c < COPY_ZONE1) ? 0 : (c < COPY_ZONE2) ? 1 : 2);
+      split &= bands[c] == ((c < COPY_ZONE1) ? 0 : 2);
+    end
+    runs = band_runs(bands);
+    return old_set ? COPY_OLD : new_set ? COPY_NEW : split ? COPY_SPLIT : COPY_OTHER;
+  endfunction
+
+  // Every cell of a mask block comes from band 1: the level alone (magnitude
+  // 4,096) with the old words 2 and 3, the tone alone (2,048) with the new
+  // ones, and nothing with a new word 2 and an old word 3.
+  function automatic int mask_outcome(int block, output string runs);
+    int counts[4];
+    int re;
+    int im;
+    longint power;
+    counts = '{default: 0};
+    for (int c = 0; c < CELLS_PER_BLOCK; c++) begin
+      re = int'(signed'(copy_cells[block * CELLS_PER_BLOCK + c][15:0]));
+      im = int'(signed'(copy_cells[block * CELLS_PER_BLOCK + c][31:16]));
+      power = longint'(re) * re + longint'(im) * im;
+      if (power >= longint'(2 * COPY_LEVEL - COPY_TOLERANCE) ** 2 && power <= longint'(2 * COPY_LEVEL + COPY_TOLERANCE) ** 2)
+        counts[COPY_OLD]++;
+      else if (power >= longint'(COPY_TONE * 2 - COPY_TOLERANCE) ** 2 && power <= longint'(COPY_TONE * 2 + COPY_TOLERANCE) ** 2)
+        counts[COPY_NEW]++;
+      else if (near(re, 0) && near(im, 0))
+        counts[COPY_SPLIT]++;
+      else
+        counts[COPY_OTHER]++;
+    end
+    runs = $sformatf("%0d cells of the level, %0d of the tone, %0d empty, %0d other", counts[COPY_OLD],
+                     counts[COPY_NEW], counts[COPY_SPLIT], counts[COPY_OTHER]);
+    for (int outcome = COPY_OLD; outcome <= COPY_SPLIT; outcome++)
+      if (counts[outcome] == CELLS_PER_BLOCK)
+        return outcome;
+    return COPY_OTHER;
+  endfunction
+
+  task automatic expect_copy_block(bit ends_line);
+    for (int i = 0; i < CELLS_PER_BLOCK / 2; i++)
+      add_expect(2'd0, copy_beam, ends_line && i == CELLS_PER_BLOCK / 2 - 1, 64'h0, 64'h0, current_epoch);
+  endtask
+
+  // Hand block `block` over with the next block's first beat at cycle T, and
+  // send the write so that its one body beat (ZONE1 and ZONE2) is taken at
+  // T + delay.
+  task automatic zone_step(int block, int delay, output int taken);
+    longint handover;
+    send_beat(2'd0, copy_beam, copy_beat(0));
+    handover = core_cycle;
+    send_beat(2'd3, copy_beam, header(4'd1, 1'b0, 2, 16'h000B));
+    wait_cycles(delay - 2);
+    send_beat(2'd2, copy_beam, {32'(CELLS_PER_BLOCK * block + COPY_ZONE2), 32'(CELLS_PER_BLOCK * block + COPY_ZONE1)});
+    taken = int'(core_cycle - handover);
+  endtask
+
+  // The same with a write of all 32 processing registers, whose body beat 9
+  // (MASK1 words 2 and 3) is taken at T + delay. Beats 0 to 8 go well ahead
+  // of the hand-over, so that the partition has written them before it takes
+  // the sample beat.
+  task automatic mask_step(int delay, output int taken);
+    word_list_t words;
+    longint handover;
+    words = copy_settings(1'b1, 1'b1);
+    send_beat(2'd3, copy_beam, header(4'd1, 1'b0, 32, 16'h0008));
+    for (int i = 0; i < 9; i++)
+      send_beat(2'd2, copy_beam, {words[2*i+1], words[2*i]});
+    wait_cycles(COPY_SETTLE);
+    send_beat(2'd0, copy_beam, copy_beat(0));
+    handover = core_cycle;
+    wait_cycles(delay - 1);
+    send_beat(2'd2, copy_beam, {words[19], words[18]});
+    taken = int'(core_cycle - handover);
+    for (int i = 10; i < 16; i++)
+      send_beat(2'd2, copy_beam, {words[2*i+1], words[2*i]});
+  endtask
+
+  // ZONE1 and ZONE2 are stepped first, then MASK1 words 2 and 3, each with the
+  // body beat taken 2 to 8 cycles after the hand-over. The split can
+  // only fall where the copy meets the beat, so each sweep must show blocks
+  // with the old words and blocks with the new.
+  task automatic check_register_copy();
+    int steps;
+    int delay;
+    int taken;
+    int outcome;
+    int seen[2][4];
+    bit mask_part;
+    string runs;
+    string part;
+    string splits[2];
+    string outcome_name[4] = '{"both words old", "both words new", "split", "unrecognized"};
+
+    core_reset(CORE_RESET_MIN);
+    read_beams_built();
+    void'($value$plusargs("copy_beam=%d", copy_beam));
+    steps = 2 * COPY_DELAYS;
+    max_cycles = core_cycle + (steps + 2) * 11_000 + 20_000;
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    seen = '{default: '{default: 0}};
+    splits = '{default: ""};
+
+    // tables and the zone set, then the first block with the sweep start
+    beam_write(copy_beam, 16'h0400, twiddle_words());
+    for (int b = 0; b < 3; b++)
+      beam_write(copy_beam, 16'(16'h0100 * (b + 1)), replica_words(b));
+    beam_write(copy_beam, 16'h0008, copy_settings(1'b0, 1'b0));
+    beam_write(copy_beam, 16'h0000, '{32'h1});
+    copy_capture = 1'b1;
+    for (int i = 0; i < 256; i++)
+      send_beat((i == 0) ? 2'd1 : 2'd0, copy_beam, copy_beat(i));
+
+    for (int block = 0; block < steps; block++) begin
+      mask_part = block >= COPY_DELAYS;
+      part = mask_part ? "MASK1 words 2 and 3" : "ZONE1 and ZONE2";
+      delay = COPY_FIRST_DELAY + block % COPY_DELAYS;
+      if (delay == COPY_FIRST_DELAY)
+        $display("register copy: beam %0d, body beat of %s taken at T + %0d to T + %0d, T being the hand-over",
+                 copy_beam, part, COPY_FIRST_DELAY, COPY_LAST_DELAY);
+      expect_copy_block(1'b0);
+      if (mask_part)
+        mask_step(delay, taken);
+      else
+        zone_step(block, delay, taken);
+      if (taken != delay)
+        report_error($sformatf("block %0d: body beat taken at T + %0d, not T + %0d", block, taken, delay));
+      for (int i = 1; i < 256; i++)
+        send_beat(2'd0, copy_beam, copy_beat(i));
+
+      // the old words again for the next block
+      if (mask_part)
+        beam_write(copy_beam, 16'h001A, '{COPY_LEVEL_BIT, 32'h0});
+      else
+        beam_write(copy_beam, 16'h000B, '{32'h0, 32'h0});
+      if (block == COPY_DELAYS - 1)
+        beam_write(copy_beam, 16'h0008, copy_settings(1'b1, 1'b0));
+
+      waiting_for = "register copy cells";
+      while (copy_cells.size() < (block + 1) * CELLS_PER_BLOCK)
+        tick();
+      waiting_for = "";
+      outcome = mask_part ? mask_outcome(block, runs) : zone_outcome(block, runs);
+      seen[mask_part][outcome]++;
+      $display("register copy: block %0d, %s at T + %0d: %s (%s)", block, part, taken, outcome_name[outcome], runs);
+      if (outcome == COPY_SPLIT) begin
+        splits[mask_part] = {splits[mask_part], $sformatf(" %0d", taken)};
+        report_error($sformatf("block %0d copied the first word of the %s beat and not the second (beat at T + %0d)",
+                               block, part, taken));
+      end else if (outcome == COPY_OTHER)
+        report_error($sformatf("block %0d: cells not as either register set gives them (%s)", block, runs));
+
+      // the beam's busy status settles before the next hand-over
+      wait_cycles(32);
+    end
+
+    // the full block that waits ends the line once run is cleared
+    expect_copy_block(1'b1);
+    beam_write(copy_beam, 16'h0000, '{32'h0});
+    drain("register copy");
+    copy_capture = 1'b0;
+
+    for (int m = 0; m < 2; m++) begin
+      part = (m == 1) ? "MASK1 words 2 and 3" : "ZONE1 and ZONE2";
+      $display("register copy, %s: %0d blocks with both words old, %0d with both new, %0d split%s", part,
+               seen[m][COPY_OLD], seen[m][COPY_NEW], seen[m][COPY_SPLIT],
+               (splits[m] == "") ? "" : {" (beat at T +", splits[m], ")"});
+      if (seen[m][COPY_OLD] == 0 || seen[m][COPY_NEW] + seen[m][COPY_SPLIT] == 0)
+        report_error($sformatf("the %s beat never meets a block start: %0d blocks old, %0d new", part,
+                               seen[m][COPY_OLD], seen[m][COPY_NEW]));
+    end
+  endtask
+
+  task automatic run_stop_reload();
+    run_case();
+    ready_mode = READY_NORMAL;
+    check_register_copy();
     drain("end");
   endtask
 

@@ -18,7 +18,7 @@ set, 8 for `pce_top8`).
 | `spectra` | impulses, tones, chirps, the overflow pair of the plan, masks and a wrapping band start, a band-0-only tone, cell parts beyond the clip on beams 3 and 4 whose value shifted by `u - 1` ends in 0x0FFFF (negative) or 0x10000 (positive) in its low 17 bits |
 | `egress_stall` | `out_ready` low for 20,000 cycles in mid-traffic; no cell lost |
 | `core_reset` | `rst_core_n` in mid-packet and mid-sweep, a read in the first beat after it |
-| `stop_reload` | a beam stopped and reloaded while its samples keep coming, refused memory writes, a register write in mid-block |
+| `stop_reload` | a beam stopped and reloaded while its samples keep coming, refused memory writes, a register write in mid-block (model case); then one-beat writes that meet a block's start, each block using both words of the beat or neither (section Register copy) |
 | `config` | every register, odd-length bursts, parser errors, beams 6 and 7 (not built with six beams, stopped with eight), a read of `ERRORS` right behind two ignored sweep starts, all beats back to back |
 | `rec_pass` | the recording bus alone |
 | `resets` (three seeds) | each reset alone and both together at their minimum lengths from a random start, at each cycle of a handshake, port levels during reset |
@@ -115,6 +115,46 @@ waiting, because a slot goes to the next waiting beam after the one started
 last and not to the lowest. A core reset then discards the three blocks
 before their first cell. The run takes about 337,000 cycles with six beams
 and 477,000 with eight, 4 and 9 s of simulation.
+
+## Register copy
+
+After its model case, `stop_reload` resets the core and runs one beam alone,
+so that each block starts as soon as it is handed over (cycle T, when
+ingress takes the beam's next sample beat). Its samples are a level of
+2,048 with a tone of 1,024 at bin 32, and one range line runs through every
+block, so block k starts at range 128 k. Every band starts at bin 0 and
+passes that bin alone, through a replica word of its own phase, and the
+noise window is empty, so each cell shows its band:
+
+| band | replica bin 0 | cell (first block) | cell (later blocks) |
+|---|---|---|---|
+| 0 | +16,384 | 2,048 | 4,096 |
+| 1 | +16,384j | 2,048j | 4,096j |
+| 2 | -16,384 | -2,048 | -4,096 |
+
+`ZONE1` and `ZONE2` are 0 (every cell from band 2). In the first 7 blocks a
+write of both in one body beat, `ZONE1` = r0 + 40 and `ZONE2` = r0 + 90 for
+the block's first range r0, is taken at T + 2 to T + 8 (its header at
+T + 1), and both are written back to 0 before the next block. A block must
+then show cells 0 to 39 from band 0, 40 to 89 from band 1 and the rest from
+band 2 (both words new), or every cell from band 2 (both old). Cells 0 to 39
+from band 0 and the rest from band 2 would mean a new `ZONE1` with the old
+`ZONE2`.
+
+The next 7 blocks move band 1 to bin 944, so that the level falls in its
+bin 80 (`MASK1` word 2) and the tone in bin 112 (word 3), and send every
+cell to band 1. Word 2 passes the level and word 3 nothing. A write of all
+32 processing registers swaps the two and leaves the others as they are,
+and its beat 9, which holds words 2 and 3, is taken at T + 2 to T + 8. Its
+first nine beats go 40 cycles ahead of the hand-over. Every cell must then
+have magnitude 4,096 (both words old) or 2,048 (both new); empty cells
+would mean a new word 2 with the old word 3.
+
+Each sweep must show blocks with the old words and blocks with the new, so
+that one body beat met the block's start, and each body beat must be taken
+in the cycle planned for it. With this design a beat taken at T + 5 still
+reaches the block and one at T + 6 does not, on both builds. The part uses
+beam 0 (`+copy_beam=N` picks another) and takes about 150,000 cycles.
 
 ## Mutants that survive
 
