@@ -15,6 +15,16 @@ top on its own 1.0 GHz clock.
 
 ![pce_top_rev_b routed (r16, the release build): the six partitions outlined, the top's own cells in the spine by kind, the pins by interface (the recording exit at 0.7 W on the south edge), and a strip of the spine enlarged](runs/r16_rev_b.png)
 
+The partition's RTL was mended after release 1.0 for three defects seen at
+the ports (commit 5e3cb9c: an ignored sweep start counted in `ERRORS` one
+cycle late, the sign of a negative cell part lost at the clip, and a block
+that could copy the processing registers between the two words of a body
+beat), and revision B's route now keeps the base's clock wires. Release
+1.0's layouts hold the RTL before those mends. The layout of the mended
+RTL, at every level, is being built (run r19, `make signoff DERIVATIVE=0`
+in a fresh clone) and is not signed off yet; until it is, the figures
+below are release 1.0's.
+
 Release 1.0 is commit f4aadb2. Every figure below comes from runs r15
 and r16, the release build: `make signoff` in a fresh clone with an empty
 `build/`, over three sessions, brought forward to f4aadb2 as revision B's
@@ -140,9 +150,11 @@ floorplan and scan check, runs the four-state reset simulation, and runs
 `signoff run --early` on the placed partition and on both tops'
 synthesized netlists.
 CI calls it through `.ci/run`. The RTL is frozen at commit 1461a70 (plan,
-section RTL freeze); since then only the default of `BEAMS` comes from a
+section RTL freeze); since then the default of `BEAMS` comes from a
 define (commit 5f7bde1), which leaves the six-beam top's synthesized
-netlist byte for byte as it was.
+netlist byte for byte as it was, and commit 5e3cb9c mends three defects
+of the partition, each with a bench test that fails without the mend
+(`config`, `spectra` and `stop_reload` in `tb/README.md`).
 
 ## Building
 
@@ -154,7 +166,8 @@ derivative's), then revision B's flow beside the sign-off of both tops,
 then revision B's sign-off, the ECO checks, every product's own checks
 (`make checks-top8` for the derivative) and views (`make views-top8`), and
 its four sign-off runs are release runs (`--release`: the release bars,
-with nothing open). A release run compares its main figures with
+with nothing open). `make signoff DERIVATIVE=0` leaves the derivative out
+(its flow, sign-off, checks and views). A release run compares its main figures with
 `runs/signoff.csv` and can't write it, so before each one `make signoff`
 records the figures of the layout that it built, in a run of the checks
 that give them alone (`--only ... --record`). In `make signoff` that
@@ -197,7 +210,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/`, `Makefile` | the Yosys and OpenROAD flow, one script a stage, and the hand-off views (`make views`) |
 | `scripts/` | the project's own checks (floorplan, scan, SLVT share, flat timing with port paths and port slew, hold buffers by class, the ECO's touched instances), the worst slack of each interface from a sign-off run's timing tables, the supply feed points and the layout picture |
-| `eco/` | revision B: its constraints, the ECO script on the routed base, its route, post-route ECO (with setup swaps), final stage and report, and the renaming of nets that share an instance's name |
+| `eco/` | revision B: its constraints, the ECO script on the routed base, its route (the clock nets held with the base's wires as special nets, the other signal nets routed again and put back), post-route ECO (with setup swaps), final stage and report, and the renaming of nets that share an instance's name |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 

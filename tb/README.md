@@ -188,6 +188,12 @@ against the specification:
   there and a slightly slower sequencer would pass. The eight-beam
   workload meets the bound within 166 cycles, because no run reads the
   splicing beam through a whole splice, which the bound allows for.
+- On eight beams the twelve runs take about 44 s in all (54 s on a loaded
+  machine), over the 40 s above which sign-off notes that its gate-level
+  simulation and mutants run slowly; that note is not a failure.
+- The register-copy part of `stop_reload` drives one beam (beam 0) and
+  recognizes each cell by its band's value within 8, not by the model's
+  exact cells.
 - Clock gates are checked only through their effect on the ports. The
   bench may not reach inside the design, so a gate that stays open or
   closes early with no functional effect goes unseen.
