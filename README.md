@@ -114,7 +114,11 @@ clock stage and its own post-route ECO, and sign-off (without DRC) left
 two items: hold at FF on two endpoints, which a last swap stage then
 closed, and the clock slew at TT, which is open. The
 release build (`make signoff`) has not yet run its record and release
-runs. Figures below are r17's sign-off reading unless marked.
+runs. Figures below are r17's sign-off reading unless marked; r17 was
+built from the RTL before the mends of commit 5e3cb9c, and the
+derivative's post-route ECO has changed since (r18: the clock leaves'
+drivers moved to the middle of their pins or made stronger, a stage that
+has not run to a final layout).
 
 | target | required | measured | run |
 |---|---|---|---|
