@@ -212,3 +212,13 @@ parasitics and propagated clocks, and hold is read at the fast corner.
      - 0 (router)
      -
      - 222,680 (die)
+   * - r19
+     - all six-beam
+     - the mended RTL laid out again (``make signoff DERIVATIVE=0``): ``pce_beam`` SIGNOFF PASS; ``pce_top`` record run passes; revision B routed with the clock nets held with the base's wires (clean); release runs of the tops and the own checks not run yet
+     - +47.4
+     - 0
+     - +0.87 (FF)
+     - 0
+     - 0 (router)
+     -
+     - 167,176 (die)

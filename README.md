@@ -22,8 +22,13 @@ that could copy the processing registers between the two words of a body
 beat), and revision B's route now keeps the base's clock wires. Release
 1.0's layouts hold the RTL before those mends. The layout of the mended
 RTL, at every level, is being built (run r19, `make signoff DERIVATIVE=0`
-in a fresh clone) and is not signed off yet; until it is, the figures
-below are release 1.0's.
+in a fresh clone, runs/r19_mended_release.rst): the partition gave
+`SIGNOFF PASS` in its release run (+9.5 ps of setup at SS, +5.5 ps of
+hold at FF), the top's record run passes (+47.4 ps, +0.87 ps at the
+recording inputs), and revision B is routed clean with the base's clock
+wires held; the top's and revision B's release runs, the own checks and
+the views have not run. Until they have, the tables below give release
+1.0's figures, and `runs/signoff.csv` holds r19's record runs.
 
 Release 1.0 is commit f4aadb2. Every figure below comes from runs r15
 and r16, the release build: `make signoff` in a fresh clone with an empty
@@ -219,6 +224,12 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
+
+- The mended RTL's release (r19) is not finished: the top's release run,
+  revision B's record and release runs, `check-eco` with its clock-wire
+  comparison, every product's own checks and views, and the interface
+  slacks have not run on it. Hold at the top's recording inputs is +0.87
+  ps at FF in its record run (release 1.0: +2.95 ps).
 
 - Release 1.1 is not signed off. On r17's final layout sign-off (DRC,
   coverage and mutants left out) failed on the clock slew at TT (68.0 ps
