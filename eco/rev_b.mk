@@ -32,19 +32,51 @@ $(REV_B)/route.odb: $(REV_B)/route.stamp
 	$(call rev_b,eco/rev_b_route.tcl,route)
 	$(call rev_b,-python eco/rev_b_splice.py,route_splice)
 
-# the base's post-route ECO and setup swaps, on revision B's routes and constraints, with the nets that share their
-# name with an instance named apart (eco/rev_b_names.tcl)
-$(REV_B)/eco_find.stamp: FORCE | $(REV_B)/route.odb
-	@$(STAMP) $@ $(REV_B)/route.odb eco/rev_b_eco_find.tcl eco/rev_b_names.tcl flow/top_eco_find.tcl $(REV_B_INPUTS)
+# Route repair: the router's own rule check of the spliced database, where the clock wires are plain wires again,
+# and a round that routes again the nets that it marks, until the check finds none, in four rounds at most
+# (eco/rev_b_repair_hold.py gives the reason). The result is repaired.odb.
+REPAIR_ROUNDS := 1 2 3 4 5
+$(REV_B)/repair.stamp: FORCE | $(REV_B)/route.odb
+	@$(STAMP) $@ $(REV_B)/route.odb $(TOP)/final.odb eco/rev_b_repair_check.tcl eco/rev_b_repair_hold.py \
+	  eco/rev_b_repair_route.tcl eco/rev_b_repair_splice.py scripts/clock_wires.py $(TOP_BACKEND_INPUTS)
+
+$(REV_B)/repaired.odb: $(REV_B)/repair.stamp
+	@echo "== pce_top_rev_b repair"
+	@start=$$SECONDS; rm -f $(REV_B)/repair.rpt $@; current=$(REV_B)/route.odb; \
+	for round in $(REPAIR_ROUNDS); do \
+	  log=$(REV_B)/repair_check_$$round.log; \
+	  DESIGN=pce_top OUT=$(REV_B) CURRENT=$$current DRC=$(REV_B)/repair_$$round.drc openroad -no_splash -exit \
+	    eco/rev_b_repair_check.tcl >$$log 2>&1 || { tail -25 $$log; exit 1; }; \
+	  count=$$(sed -n 's/^repair check: \([0-9]*\) markers$$/\1/p' $$log); \
+	  test -n "$$count" || { echo "no marker count in $$log"; exit 1; }; \
+	  echo "check $$round of $$current: $$count markers" | tee -a $(REV_B)/repair.rpt; \
+	  if test $$count -eq 0; then cp $$current $@; echo "repair $$((SECONDS - start)) s" >$(REV_B)/repair.time; exit 0; fi; \
+	  test $$round != $(lastword $(REPAIR_ROUNDS)) || break; \
+	  for step in hold route splice; do \
+	    log=$(REV_B)/repair_$${step}_$$round.log; \
+	    case $$step in hold) script="-python eco/rev_b_repair_hold.py";; route) script=eco/rev_b_repair_route.tcl;; \
+	      splice) script="-python eco/rev_b_repair_splice.py";; esac; \
+	    DESIGN=pce_top OUT=$(REV_B) BASE=$(TOP) ROUND=$$round CURRENT=$$current DRC=$(REV_B)/repair_$$round.drc \
+	      NEXT=$(REV_B)/repair_$$round.odb openroad -no_splash -exit $$script >$$log 2>&1 || { tail -25 $$log; exit 1; }; \
+	  done; \
+	  tail -2 $(REV_B)/repair.rpt; current=$(REV_B)/repair_$$round.odb; \
+	done; echo "FAIL route repair: markers left after $(words $(REPAIR_ROUNDS)) checks"; exit 1
+
+# the base's post-route ECO and setup swaps, on revision B's repaired routes and constraints, with the nets that
+# share their name with an instance named apart (eco/rev_b_names.tcl)
+$(REV_B)/eco_find.stamp: FORCE | $(REV_B)/repaired.odb
+	@$(STAMP) $@ $(REV_B)/repaired.odb eco/rev_b_eco_find.tcl eco/rev_b_repaired.tcl eco/rev_b_names.tcl \
+	  flow/top_eco_find.tcl $(REV_B_INPUTS)
 
 $(REV_B)/eco_edits.tcl: $(REV_B)/eco_find.stamp
 	$(call rev_b,eco/rev_b_eco_find.tcl,eco_find,FUNC_SDC=eco/pce_top_rev_b_func.sdc)
 
 $(REV_B)/post_route.stamp: FORCE | $(REV_B)/eco_edits.tcl
-	@$(STAMP) $@ $(REV_B)/route.odb $(REV_B)/eco_edits.tcl flow/top_eco.tcl $(REV_B_INPUTS)
+	@$(STAMP) $@ $(REV_B)/repaired.odb $(REV_B)/eco_edits.tcl eco/rev_b_post_route.tcl eco/rev_b_repaired.tcl \
+	  flow/top_eco.tcl $(REV_B_INPUTS)
 
 $(REV_B)/eco.odb: $(REV_B)/post_route.stamp
-	$(call rev_b,flow/top_eco.tcl,post_route)
+	$(call rev_b,eco/rev_b_post_route.tcl,post_route)
 
 $(REV_B)/final.stamp: FORCE | $(REV_B)/eco.odb
 	@$(STAMP) $@ $(REV_B)/eco.odb eco/rev_b_final.tcl eco/rev_b_names.tcl flow/top_final.tcl $(REV_B_INPUTS)
@@ -71,7 +103,7 @@ eco-rev-b: $(REV_B)/groute.odb
 	@head -3 $(REV_B)/eco.rpt
 
 route-rev-b: $(REV_B)/final_rev_b.rpt
-	@cat $(REV_B)/route.rpt
+	@cat $(REV_B)/route.rpt $(REV_B)/repair.rpt
 	@head -8 $(REV_B)/final_rev_b.rpt
 
 gds-rev-b: $(REV_B)/final.gds

@@ -1,5 +1,6 @@
 """Revision B against the base top: touched instances within 6% of the base, clock cells, connections and wires
-unchanged.
+unchanged, except the wires of clock nets that reach a recording-bus flop that the ECO moved, which are routed
+again to its new place (plan, section Revision B, step 4).
 
 Run as: openroad -python -exit scripts/eco_check.py BASE.odb REVISION.odb
 """
@@ -90,13 +91,19 @@ for name in sorted(base_clock_cells.keys() | revision_clock_cells.keys()):
 for name in sorted(base_connections.keys() | revision_connections.keys()):
     if base_connections.get(name) != revision_connections.get(name):
         fail(f"clock net {name} differs in its pins")
+moved_flops = {name for name in base_cells.keys() & revision_cells.keys()
+               if REC_FLOPS.match(name) and base_cells[name][1:3] != revision_cells[name][1:3]}
 shapes = 0
+rerouted = []
 for name in sorted(base_connections):
     base_shapes = wire_shapes(base.findNet(name))
     if not base_shapes:
         fail(f"clock net {name} has no wires in the base")
     if wire_shapes(revision.findNet(name)) != base_shapes:
-        fail(f"clock net {name} differs in its wires (segments, vias or non-default rule)")
+        if not any(pin.rsplit("/", 1)[0] in moved_flops for pin in base_connections[name]):
+            fail(f"clock net {name} differs in its wires (segments, vias or non-default rule)")
+        rerouted.append(name)
+        continue
     shapes += len(base_shapes)
 pins = sum(len(value) for value in base_connections.values())
-print(f"PASS eco_clock: {len(base_clock_cells)} clock cells with their places and {len(base_connections)} clock nets ({pins} pins, {shapes} wire shapes) identical to the base")
+print(f"PASS eco_clock: {len(base_clock_cells)} clock cells with their places and {len(base_connections)} clock nets ({pins} pins) identical to the base, the wires of {len(base_connections) - len(rerouted)} nets too ({shapes} shapes); routed again to moved recording flops: {len(rerouted)} ({', '.join(rerouted) or 'none'})")

@@ -1,0 +1,153 @@
+"""Revision B's route repair, first step of a round: the nets that the router's rule check marks, routed again.
+
+The router keeps a special net's wires, but it does not check every rule against them: the first route of
+revision B (runs/r19 record) ended with 0 violations in the router and 289 in the router's own rule check
+(drt::check_drc) of the spliced database, each between a signal wire and a clock wire (corner spacing,
+end-of-line keep-out), and two clock nets of recording flops that the ECO had moved lost their pins. A round
+reads that check's report on the current database and writes repair_held.def, in which
+- every clock net is special with its present wires, except a clock net whose pins moved in the ECO and which
+  still carries the base's wires: that one is routed again, as the plan's step 4 says of nets whose pins moved;
+- every signal net named in a marker loses its wire and is routed again from its global route, with the marked
+  spot an obstruction on its layer, so that the router leaves it;
+- every other signal net keeps its wire as special wiring too, so that the router keeps it,
+and repair_guides.txt, the global routes of the nets to route.
+Run as: OUT=build/pce_top_rev_b BASE=build/pce_top CURRENT=db DRC=report openroad -python -exit
+eco/rev_b_repair_hold.py
+"""
+import os
+import re
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from clock_wires import clock_network, copy_vias, wire_shapes  # noqa: E402
+
+out = os.environ["OUT"]
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db, db.getChip().getBlock()
+
+
+def markers(path):
+    """(type, [net names], [instance names], layer, (x1, y1, x2, y2) in um) of each marker of a check_drc report"""
+    found = []
+    text = open(path).read()
+    for block in text.split("violation type: ")[1:]:
+        kind = block.splitlines()[0].strip()
+        sources = re.search(r"srcs:(.*)", block)
+        box = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", block)
+        if sources is None or box is None:
+            sys.exit(f"rev_b_repair_hold: unparsed marker in {path}: {block[:200]}")
+        tokens = [token.replace("\\", "") for token in sources.group(1).split()]
+        nets = [token[4:] for token in tokens if token.startswith("net:")]
+        insts = [token[5:] for token in tokens if token.startswith("inst:")]
+        found.append((kind, nets, insts, box.group(5), tuple(float(box.group(i)) for i in range(1, 5))))
+    return found
+
+
+base_db, base = load(os.path.join(os.environ["BASE"], "final.odb"))
+db, block = load(os.environ["CURRENT"])
+copy_vias(base, block)
+units = block.getDbUnitsPerMicron()
+_, connections = clock_network(block)
+
+
+def pins_moved(name):
+    """True when an instance on the clock net stands elsewhere than in the base"""
+    for iterm in block.findNet(name).getITerms():
+        base_inst = base.findInst(iterm.getInst().getName())
+        if base_inst is None or tuple(base_inst.getLocation()) != tuple(iterm.getInst().getLocation()) or \
+                base_inst.getOrient() != iterm.getInst().getOrient():
+            return True
+    return False
+
+
+moved_clock = sorted(name for name in connections if pins_moved(name))
+to_route = {name for name in moved_clock
+            if wire_shapes(block.findNet(name)) == wire_shapes(base.findNet(name))}
+unrepairable = []
+marks = markers(os.environ["DRC"])
+for kind, nets, insts, layer, box in marks:
+    routable = [name for name in nets if name not in connections or name in moved_clock]
+    if not routable:
+        unrepairable.append(f"{kind} on {layer} at {box[0]:.3f} {box[1]:.3f} ({' '.join(nets + insts)})")
+    to_route.update(routable)
+for name in to_route:
+    net = block.findNet(name)
+    if net is None or net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+        sys.exit(f"rev_b_repair_hold: marked net {name} is not a signal net")
+
+# obstructions on the marked spots, one spacing wider than the marker on its layer
+tech = db.getTech()
+obstructions = 0
+for kind, nets, insts, layer_name, box in marks:
+    layer = tech.findLayer(layer_name)
+    if layer is None or layer.getRoutingLevel() == 0:
+        continue
+    space = layer.getSpacing()
+    x1, y1, x2, y2 = (int(round(value * units)) for value in box)
+    odb.dbObstruction_create(block, layer, x1 - space, y1 - space, x2 + space, y2 + space)
+    obstructions += 1
+
+# global routes of the nets to route
+guided = 0
+with open(os.path.join(out, "repair_guides.txt"), "w") as guides:
+    for name in sorted(to_route):
+        boxes = list(block.findNet(name).getGuides())
+        if not boxes:
+            sys.exit(f"rev_b_repair_hold: net {name} has no global route")
+        guided += 1
+        guides.write(f"{name}\n(\n")
+        for guide in boxes:
+            box = guide.getBox()
+            guides.write(f"{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()} {guide.getLayer().getName()}\n")
+        guides.write(")\n")
+
+# every other wired net as special wiring of the same shapes
+held_nets = 0
+held_shapes = 0
+for net in block.getNets():
+    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
+        continue
+    wire = net.getWire()
+    if net.getName() in to_route:
+        if wire is not None:
+            odb.dbWire_destroy(wire)
+        continue
+    if wire is None:
+        continue
+    swire = odb.dbSWire_create(net, "ROUTED")
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            item = shape.shape
+            if item.isVia():
+                via = item.getTechVia() or item.getVia()
+                x, y = item.getViaXY()
+                odb.dbSBox_create(swire, via, x, y, "NONE")
+            else:
+                width = min(item.getDX(), item.getDY())
+                direction = odb.dbSBox.HORIZONTAL if item.getDX() > item.getDY() else odb.dbSBox.VERTICAL
+                odb.dbSBox_create(swire, item.getTechLayer(), item.xMin(), item.yMin(), item.xMax(), item.yMax(),
+                                  "NONE", direction, width)
+            held_shapes += 1
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    held_nets += 1
+
+odb.write_def(block, os.path.join(out, "repair_held.def"))
+line = (f"round {os.environ.get('ROUND', '1')}: {len(marks)} markers, {len(to_route)} nets to route "
+        f"({len([name for name in to_route if name in connections])} clock nets whose pins moved), "
+        f"{obstructions} obstructions, {held_nets} nets held ({held_shapes} shapes)")
+if unrepairable:
+    line += f"; markers on held nets alone: {len(unrepairable)} ({'; '.join(unrepairable[:5])})"
+with open(os.path.join(out, "repair.rpt"), "a") as report:
+    report.write(line + "\n")
+print(line)
