@@ -5,8 +5,9 @@ revision B (runs/r19 record) ended with 0 violations in the router and 289 in th
 (drt::check_drc) of the spliced database, each between a signal wire and a clock wire (corner spacing,
 end-of-line keep-out), and two clock nets of recording flops that the ECO had moved lost their pins. A round
 reads that check's report on the current database and writes repair_held.def, in which
-- every clock net is special with its present wires, except a clock net whose pins moved in the ECO and which
-  still carries the base's wires: that one is routed again, as the plan's step 4 says of nets whose pins moved;
+- every clock net is special with its present wires, except a clock net with a pin that the ECO moved or gave
+  another shape (a recording flop moved or resized to another size) and which still carries the base's wires:
+  that one is routed again, as the plan's step 4 says of nets whose pins moved;
 - every signal net named in a marker loses its wire and is routed again from its global route, with the marked
   spot an obstruction on its layer, so that the router leaves it;
 - every other signal net keeps its wire as special wiring too, so that the router keeps it,
@@ -21,7 +22,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
-from clock_wires import clock_network, copy_vias, wire_shapes  # noqa: E402
+from clock_wires import clock_network, copy_vias, pin_shapes, wire_shapes  # noqa: E402
 
 out = os.environ["OUT"]
 
@@ -57,11 +58,11 @@ _, connections = clock_network(block)
 
 
 def pins_moved(name):
-    """True when an instance on the clock net stands elsewhere than in the base"""
+    """True when a pin of the clock net has other shapes than in the base: its instance stands elsewhere or was
+    resized to a cell of another layout (a swap of flavour keeps the layout)"""
     for iterm in block.findNet(name).getITerms():
         base_inst = base.findInst(iterm.getInst().getName())
-        if base_inst is None or tuple(base_inst.getLocation()) != tuple(iterm.getInst().getLocation()) or \
-                base_inst.getOrient() != iterm.getInst().getOrient():
+        if base_inst is None or pin_shapes(base_inst.findITerm(iterm.getMTerm().getName())) != pin_shapes(iterm):
             return True
     return False
 

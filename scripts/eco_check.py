@@ -1,6 +1,6 @@
 """Revision B against the base top: touched instances within 6% of the base, clock cells, connections and wires
-unchanged, except the wires of clock nets that reach a recording-bus flop that the ECO moved, which are routed
-again to its new place (plan, section Revision B, step 4).
+unchanged, except the wires of clock nets that reach a recording-bus flop that the ECO moved or resized to another
+layout, which are routed again to its new clock pin (plan, section Revision B, step 4).
 
 Run as: openroad -python -exit scripts/eco_check.py BASE.odb REVISION.odb
 """
@@ -9,7 +9,7 @@ import sys
 
 import odb
 
-from clock_wires import clock_network, wire_shapes
+from clock_wires import clock_network, pin_shapes, wire_shapes
 
 BUDGET = 0.06
 # The recording bus's pipeline flops may move and are not counted.
@@ -91,8 +91,16 @@ for name in sorted(base_clock_cells.keys() | revision_clock_cells.keys()):
 for name in sorted(base_connections.keys() | revision_connections.keys()):
     if base_connections.get(name) != revision_connections.get(name):
         fail(f"clock net {name} differs in its pins")
-moved_flops = {name for name in base_cells.keys() & revision_cells.keys()
-               if REC_FLOPS.match(name) and base_cells[name][1:3] != revision_cells[name][1:3]}
+# recording flops whose clock pin has other shapes than in the base: moved, or resized to another layout
+moved_flops = set()
+for name in base_cells.keys() & revision_cells.keys():
+    if REC_FLOPS.match(name):
+        base_inst = base.findInst(name)
+        revision_inst = revision.findInst(name)
+        if any(pin_shapes(iterm) != pin_shapes(revision_inst.findITerm(iterm.getMTerm().getName()))
+               for iterm in base_inst.getITerms() if iterm.getMTerm().getSigType() == "CLOCK"
+               or iterm.getMTerm().getName() == "CLK"):
+            moved_flops.add(name)
 shapes = 0
 rerouted = []
 for name in sorted(base_connections):
@@ -106,4 +114,4 @@ for name in sorted(base_connections):
         continue
     shapes += len(base_shapes)
 pins = sum(len(value) for value in base_connections.values())
-print(f"PASS eco_clock: {len(base_clock_cells)} clock cells with their places and {len(base_connections)} clock nets ({pins} pins) identical to the base, the wires of {len(base_connections) - len(rerouted)} nets too ({shapes} shapes); routed again to moved recording flops: {len(rerouted)} ({', '.join(rerouted) or 'none'})")
+print(f"PASS eco_clock: {len(base_clock_cells)} clock cells with their places and {len(base_connections)} clock nets ({pins} pins) identical to the base, the wires of {len(base_connections) - len(rerouted)} nets too ({shapes} shapes); routed again to moved or resized recording flops: {len(rerouted)} ({', '.join(rerouted) or 'none'})")
