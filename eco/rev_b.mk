@@ -38,7 +38,8 @@ $(REV_B)/route.odb: $(REV_B)/route.stamp
 REPAIR_ROUNDS := 1 2 3 4 5
 $(REV_B)/repair.stamp: FORCE | $(REV_B)/route.odb
 	@$(STAMP) $@ $(REV_B)/route.odb $(TOP)/final.odb eco/rev_b_repair_check.tcl eco/rev_b_repair_hold.py \
-	  eco/rev_b_repair_route.tcl eco/rev_b_repair_splice.py scripts/clock_wires.py $(TOP_BACKEND_INPUTS)
+	  eco/rev_b_repair_route.tcl eco/rev_b_repair_splice.py scripts/clock_wires.py scripts/clock_pins.py \
+	  $(TOP_BACKEND_INPUTS)
 
 $(REV_B)/repaired.odb: $(REV_B)/repair.stamp
 	@echo "== pce_top_rev_b repair"

@@ -22,7 +22,8 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
-from clock_wires import clock_network, copy_vias, pin_shapes, wire_shapes  # noqa: E402
+from clock_pins import pin_shapes  # noqa: E402
+from clock_wires import clock_network, copy_vias, wire_shapes  # noqa: E402
 
 out = os.environ["OUT"]
 

@@ -9,7 +9,8 @@ import sys
 
 import odb
 
-from clock_wires import clock_network, pin_shapes, wire_shapes
+from clock_pins import pin_shapes
+from clock_wires import clock_network, wire_shapes
 
 BUDGET = 0.06
 # The recording bus's pipeline flops may move and are not counted.
