@@ -33,35 +33,34 @@ $(REV_B)/route.odb: $(REV_B)/route.stamp
 	$(call rev_b,-python eco/rev_b_splice.py,route_splice)
 
 # Route repair: the router's own rule check of the spliced database, where the clock wires are plain wires again,
-# and a round that routes again the nets that it marks, until the check finds none, in four rounds at most
-# (eco/rev_b_repair_hold.py gives the reason). The result is repaired.odb.
+# and a round that routes again the nets of the markers on a clock net or on a net that an earlier round routed,
+# until no such marker has a net to route, in four rounds at most (eco/rev_b_repair_hold.py gives the reason).
+# The result is repaired.odb.
 REPAIR_ROUNDS := 1 2 3 4 5
 $(REV_B)/repair.stamp: FORCE | $(REV_B)/route.odb
 	@$(STAMP) $@ $(REV_B)/route.odb $(TOP)/final.odb eco/rev_b_repair_check.tcl eco/rev_b_repair_hold.py \
 	  eco/rev_b_repair_route.tcl eco/rev_b_repair_splice.py scripts/clock_wires.py scripts/clock_pins.py \
 	  $(TOP_BACKEND_INPUTS)
 
+repair_step = DESIGN=pce_top OUT=$(REV_B) BASE=$(TOP) ROUND=$$round CURRENT=$$current DRC=$(REV_B)/repair_$$round.drc \
+  NEXT=$(REV_B)/repair_$$round.odb openroad -no_splash -exit $(1) >$(REV_B)/repair_$(2)_$$round.log 2>&1 \
+  || { tail -25 $(REV_B)/repair_$(2)_$$round.log; exit 1; }
+
 $(REV_B)/repaired.odb: $(REV_B)/repair.stamp
 	@echo "== pce_top_rev_b repair"
-	@start=$$SECONDS; rm -f $(REV_B)/repair.rpt $@; current=$(REV_B)/route.odb; \
+	@start=$$SECONDS; rm -f $(REV_B)/repair.rpt $(REV_B)/repair_routed.txt $@; current=$(REV_B)/route.odb; \
 	for round in $(REPAIR_ROUNDS); do \
-	  log=$(REV_B)/repair_check_$$round.log; \
-	  DESIGN=pce_top OUT=$(REV_B) CURRENT=$$current DRC=$(REV_B)/repair_$$round.drc openroad -no_splash -exit \
-	    eco/rev_b_repair_check.tcl >$$log 2>&1 || { tail -25 $$log; exit 1; }; \
-	  count=$$(sed -n 's/^repair check: \([0-9]*\) markers$$/\1/p' $$log); \
-	  test -n "$$count" || { echo "no marker count in $$log"; exit 1; }; \
-	  echo "check $$round of $$current: $$count markers" | tee -a $(REV_B)/repair.rpt; \
+	  $(call repair_step,eco/rev_b_repair_check.tcl,check); \
+	  $(call repair_step,-python eco/rev_b_repair_hold.py,hold); \
+	  tail -1 $(REV_B)/repair.rpt; \
+	  count=$$(sed -n 's/.*, \([0-9]*\) nets to route .*/\1/p' $(REV_B)/repair_hold_$$round.log); \
+	  test -n "$$count" || { echo "no count of nets to route in $(REV_B)/repair_hold_$$round.log"; exit 1; }; \
 	  if test $$count -eq 0; then cp $$current $@; echo "repair $$((SECONDS - start)) s" >$(REV_B)/repair.time; exit 0; fi; \
 	  test $$round != $(lastword $(REPAIR_ROUNDS)) || break; \
-	  for step in hold route splice; do \
-	    log=$(REV_B)/repair_$${step}_$$round.log; \
-	    case $$step in hold) script="-python eco/rev_b_repair_hold.py";; route) script=eco/rev_b_repair_route.tcl;; \
-	      splice) script="-python eco/rev_b_repair_splice.py";; esac; \
-	    DESIGN=pce_top OUT=$(REV_B) BASE=$(TOP) ROUND=$$round CURRENT=$$current DRC=$(REV_B)/repair_$$round.drc \
-	      NEXT=$(REV_B)/repair_$$round.odb openroad -no_splash -exit $$script >$$log 2>&1 || { tail -25 $$log; exit 1; }; \
-	  done; \
-	  tail -2 $(REV_B)/repair.rpt; current=$(REV_B)/repair_$$round.odb; \
-	done; echo "FAIL route repair: markers left after $(words $(REPAIR_ROUNDS)) checks"; exit 1
+	  $(call repair_step,eco/rev_b_repair_route.tcl,route); \
+	  $(call repair_step,-python eco/rev_b_repair_splice.py,splice); \
+	  tail -1 $(REV_B)/repair.rpt; current=$(REV_B)/repair_$$round.odb; \
+	done; echo "FAIL route repair: nets still marked after $(words $(REPAIR_ROUNDS)) checks"; exit 1
 
 # the base's post-route ECO and setup swaps, on revision B's repaired routes and constraints, with the nets that
 # share their name with an instance named apart (eco/rev_b_names.tcl)

@@ -44,7 +44,7 @@ def markers(path):
         box = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", block)
         if sources is None or box is None:
             sys.exit(f"rev_b_repair_hold: unparsed marker in {path}: {block[:200]}")
-        tokens = [token.replace("\\", "") for token in sources.group(1).split()]
+        tokens = sources.group(1).split()
         nets = [token[4:] for token in tokens if token.startswith("net:")]
         insts = [token[5:] for token in tokens if token.startswith("inst:")]
         found.append((kind, nets, insts, box.group(5), tuple(float(box.group(i)) for i in range(1, 5))))
@@ -68,16 +68,24 @@ def pins_moved(name):
     return False
 
 
+# The check also marks spots on signal wires alone at its own tiles' edges, where the router, which checks
+# signal wires against each other, found nothing. A round takes the markers on a clock net or on a net that an
+# earlier round routed, whose wires the router laid beside wires that it held.
+routed_file = os.path.join(out, "repair_routed.txt")
+routed_before = set(open(routed_file).read().split()) if os.path.exists(routed_file) else set()
 moved_clock = sorted(name for name in connections if pins_moved(name))
 to_route = {name for name in moved_clock
             if wire_shapes(block.findNet(name)) == wire_shapes(base.findNet(name))}
 unrepairable = []
-marks = markers(os.environ["DRC"])
+all_marks = markers(os.environ["DRC"])
+marks = [mark for mark in all_marks if any(name in connections or name in routed_before for name in mark[1])]
 for kind, nets, insts, layer, box in marks:
     routable = [name for name in nets if name not in connections or name in moved_clock]
     if not routable:
         unrepairable.append(f"{kind} on {layer} at {box[0]:.3f} {box[1]:.3f} ({' '.join(nets + insts)})")
     to_route.update(routable)
+with open(routed_file, "w") as handle:
+    handle.write("\n".join(sorted(routed_before | to_route)) + "\n")
 for name in to_route:
     net = block.findNet(name)
     if net is None or net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
@@ -145,7 +153,8 @@ for net in block.getNets():
     held_nets += 1
 
 odb.write_def(block, os.path.join(out, "repair_held.def"))
-line = (f"round {os.environ.get('ROUND', '1')}: {len(marks)} markers, {len(to_route)} nets to route "
+line = (f"round {os.environ.get('ROUND', '1')}: {len(marks)} of {len(all_marks)} markers on a clock net or a net "
+        f"routed in an earlier round, {len(to_route)} nets to route "
         f"({len([name for name in to_route if name in connections])} clock nets whose pins moved), "
         f"{obstructions} obstructions, {held_nets} nets held ({held_shapes} shapes)")
 if unrepairable:
