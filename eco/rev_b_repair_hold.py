@@ -10,8 +10,10 @@ reads that check's report on the current database and writes repair_held.def, in
   that one is routed again, as the plan's step 4 says of nets whose pins moved;
 - every signal net named in a marker loses its wire and is routed again from its global route, with the marked
   spot an obstruction on its layer, so that the router leaves it;
-- every other signal net keeps its wire as special wiring too, so that the router keeps it,
-and repair_guides.txt, the global routes of the nets to route.
+- every other signal net keeps its wire as a plain wire, which the router checks against the new wires (held as
+  special wiring in a first version, they hid the same rules again: 197 of 254 markers of the second round lay
+  between a net routed in the first round and a held signal wire),
+repair_guides.txt, the global routes of the nets that the router takes, and repair_nets.txt, the nets to route.
 Run as: OUT=build/pce_top_rev_b BASE=build/pce_top CURRENT=db DRC=report openroad -python -exit
 eco/rev_b_repair_hold.py
 """
@@ -103,21 +105,30 @@ for kind, nets, insts, layer_name, box in marks:
     odb.dbObstruction_create(block, layer, x1 - space, y1 - space, x2 + space, y2 + space)
     obstructions += 1
 
-# global routes of the nets to route
+# global routes of every net that the router takes: the nets to route and the signal nets that keep plain wires
 guided = 0
 with open(os.path.join(out, "repair_guides.txt"), "w") as guides:
-    for name in sorted(to_route):
-        boxes = list(block.findNet(name).getGuides())
+    for net in block.getNets():
+        name = net.getName()
+        if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or \
+                (name in connections and name not in to_route):
+            continue
+        boxes = list(net.getGuides())
         if not boxes:
-            sys.exit(f"rev_b_repair_hold: net {name} has no global route")
+            if name in to_route:
+                sys.exit(f"rev_b_repair_hold: net {name} has no global route")
+            continue
         guided += 1
         guides.write(f"{name}\n(\n")
         for guide in boxes:
             box = guide.getBox()
             guides.write(f"{box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()} {guide.getLayer().getName()}\n")
         guides.write(")\n")
+with open(os.path.join(out, "repair_nets.txt"), "w") as handle:
+    handle.write("\n".join(sorted(to_route)) + "\n")
 
-# every other wired net as special wiring of the same shapes
+# The marked nets lose their wires. Every other clock net becomes special wiring of the same shapes; the other
+# signal nets keep their wires as plain wires, which the router checks fully and may move.
 held_nets = 0
 held_shapes = 0
 for net in block.getNets():
@@ -128,7 +139,7 @@ for net in block.getNets():
         if wire is not None:
             odb.dbWire_destroy(wire)
         continue
-    if wire is None:
+    if wire is None or net.getName() not in connections:
         continue
     swire = odb.dbSWire_create(net, "ROUTED")
     paths = odb.dbWirePathItr()
@@ -156,7 +167,7 @@ odb.write_def(block, os.path.join(out, "repair_held.def"))
 line = (f"round {os.environ.get('ROUND', '1')}: {len(marks)} of {len(all_marks)} markers on a clock net or a net "
         f"routed in an earlier round, {len(to_route)} nets to route "
         f"({len([name for name in to_route if name in connections])} clock nets whose pins moved), "
-        f"{obstructions} obstructions, {held_nets} nets held ({held_shapes} shapes)")
+        f"{obstructions} obstructions, {held_nets} clock nets held ({held_shapes} shapes)")
 if unrepairable:
     line += f"; markers on held nets alone: {len(unrepairable)} ({'; '.join(unrepairable[:5])})"
 with open(os.path.join(out, "repair.rpt"), "a") as report:

@@ -1,6 +1,6 @@
-"""Revision B's route repair, last step of a round: the router's new wires of the nets that the round routed
-(the names in repair_guides.txt) put into the current database, each checked shape by shape; every other net
-keeps its wires, and each clock net whose pins did not move keeps the base's.
+"""Revision B's route repair, last step of a round: the router's wires of every net that it took (the marked nets
+and every signal net that kept a plain wire) put into the current database, each checked shape by shape; the
+clock nets that it held keep their wires, and each clock net whose pins did not move keeps the base's.
 Run as: OUT=build/pce_top_rev_b BASE=build/pce_top CURRENT=db NEXT=db openroad -python -exit
 eco/rev_b_repair_splice.py
 """
@@ -27,29 +27,43 @@ db, block = load(os.environ["CURRENT"])
 copy_vias(base, block)
 copy_vias(routed, block)
 
-names = [line.strip() for line in open(os.path.join(out, "repair_guides.txt"))
-         if line.strip() and line.strip() not in "()" and len(line.split()) == 1]
-shapes = 0
-for name in names:
-    net = block.findNet(name)
-    source = routed.findNet(name)
-    if net is None or source is None or source.isSpecial() or source.getWire() is None:
-        sys.exit(f"rev_b_repair_splice: net {name} was not routed")
-    copy_wire(source, net)
-    if wire_shapes(net) != wire_shapes(source):
-        sys.exit(f"rev_b_repair_splice: net {name} differs from the router's wires after the copy")
-    shapes += len(wire_shapes(net))
-
+# Every net that the router took (all but the clock nets that it held) gets the router's wires; the marked nets
+# had none, and the router may also have moved other signal wires beside them.
 _, connections = clock_network(block)
+marked = set(open(os.path.join(out, "repair_nets.txt")).read().split())
+shapes = 0
+copied = 0
+changed = 0
+for net in block.getNets():
+    name = net.getName()
+    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or (name in connections and name not in marked):
+        continue
+    source = routed.findNet(name)
+    if source is None or source.isSpecial():
+        sys.exit(f"rev_b_repair_splice: net {name} is not a plain net of the router's database")
+    if source.getWire() is None:
+        if name in marked:
+            sys.exit(f"rev_b_repair_splice: marked net {name} was not routed")
+        continue
+    before = wire_shapes(net)
+    copy_wire(source, net)
+    after = wire_shapes(net)
+    if after != wire_shapes(source):
+        sys.exit(f"rev_b_repair_splice: net {name} differs from the router's wires after the copy")
+    copied += 1
+    if after != before:
+        changed += 1
+        shapes += len(after)
+
 kept = 0
 for name in connections:
-    if name in names:
+    if name in marked:
         continue
     if wire_shapes(block.findNet(name)) == wire_shapes(base.findNet(name)):
         kept += 1
 odb.write_db(db, os.environ["NEXT"])
-line = (f"router's wires of {len(names)} nets ({shapes} shapes) put in, each equal shape by shape; "
-        f"{kept} of {len(connections)} clock nets with the base's wires")
+line = (f"router's wires of {copied} nets put in, each equal shape by shape; {changed} of them new "
+        f"({len(marked)} marked, {shapes} shapes); {kept} of {len(connections)} clock nets with the base's wires")
 with open(os.path.join(out, "repair.rpt"), "a") as report:
     report.write(line + "\n")
 print(line)
