@@ -11,13 +11,16 @@ moves the south exit of the recording bus from 0.3 W to 0.7 W and tightens
 the ingress and egress budgets. Its other pins, its clock trees and its
 partitions are the base's.
 
-Release 1.0 (commit f4aadb2) is what these notes describe. The base gave
-``SIGNOFF PASS`` at both levels in release runs of the release build (run
-r15, ``make signoff`` from a fresh clone), with +50.5 ps of setup at SS and
-+2.95 ps of hold at FF at the top, and revision B gave ``SIGNOFF PASS`` in
-its release run on the same base (run r16), with +21.6 ps of setup at SS
-and +3.12 ps of hold at FF. No output port or cell pin of either level is
-over the kit's 320 ps slew in flat timing, in either revision.
+The base figures in these notes are those of the mended RTL (run r19,
+``make signoff DERIVATIVE=0`` from a fresh clone), which gave ``SIGNOFF
+PASS`` at both levels in release runs, with +47.4 ps of setup at SS and
++0.87 ps of hold at FF at the top. Revision B of that base is not signed
+off yet (its route holds the base's clock wires and is being repaired,
+the plan, section Revision B); its figures here are release 1.0's (commit
+f4aadb2, run r16, on the base of run r15 and the RTL before the mends),
+with +21.6 ps of setup at SS and +3.12 ps of hold at FF. No output port or
+cell pin of either level is over the kit's 320 ps slew in flat timing, in
+either revision.
 
 Hand-off views
 --------------
@@ -77,25 +80,25 @@ wide. The clocks and resets enter on the
 north edge and the test pins sit on the south edge, all on M5 over the west
 channel between partitions (x 190.3 to 196.0 um, about W / 3), west to east
 in the order listed. Positions are those of the flow since r13 (the r13
-to r16 layouts), from the south-west corner. The budgets are maximum
+to r19 layouts), from the south-west corner. The budgets are maximum
 delays in ps, and the slack columns give the flat timing of each
 revision's final layout with sign-off's extraction, against its own
-budgets (setup at SS, hold at FF, in ps; r15 the release build's base,
-r16 its revision B).
+budgets (setup at SS, hold at FF, in ps; r19 the mended RTL's base, r16
+release 1.0's revision B).
 
 =================  =======  =================  ====  =====  ===============  ===============  ==============================
-interface          edge     position (um)      base  rev B  base (r15)       rev B (r16)      ports
+interface          edge     position (um)      base  rev B  base (r19)       rev B (r16)      ports
 =================  =======  =================  ====  =====  ===============  ===============  ==============================
-ingress in         west     y 131.5 to 157.2   375   458    +119.0 / +4.5    +43.8 / +4.8     ``in_valid``, ``in_type[1:0]``,
+ingress in         west     y 131.5 to 157.2   375   458    +107.1 / +10.3   +43.8 / +4.8     ``in_valid``, ``in_type[1:0]``,
                                                                                               ``in_beam[2:0]``, ``in_data[63:0]``
-ingress out        west     y 157.5            375   458    +188.1 / +92.9   +104.9 / +91.5   ``in_ready``
-egress in          east     y 157.5            333   417    +112.5 / +23.6   +49.3 / +25.9    ``out_ready``
-egress out         east     y 131.5 to 157.2   333   417    +162.4 / +51.3   +78.6 / +49.2    ``out_valid``, ``out_type[1:0]``,
+ingress out        west     y 157.5            375   458    +186.7 / +97.8   +104.9 / +91.5   ``in_ready``
+egress in          east     y 157.5            333   417    +139.8 / +18.8   +49.3 / +25.9    ``out_ready``
+egress out         east     y 131.5 to 157.2   333   417    +207.8 / +51.2   +78.6 / +49.2    ``out_valid``, ``out_type[1:0]``,
                                                                                               ``out_beam[2:0]``, ``out_last``,
                                                                                               ``out_data[63:0]``
-recording in       north    x 133.6 to 220.2   500   500    +232.9 / +3.0    +232.4 / +3.1    ``rec_in_valid``,
+recording in       north    x 133.6 to 220.2   500   500    +215.7 / +0.9    +232.4 / +3.1    ``rec_in_valid``,
                                                                                               ``rec_in_data[255:0]``
-recording out      south    x 133.6 to 220.2   500   500    +152.8 / +69.9   +21.6 / +161.4   ``rec_out_valid``,
+recording out      south    x 133.6 to 220.2   500   500    +158.7 / +65.6   +21.6 / +161.4   ``rec_out_valid``,
                             (0.3 W), rev B                                                    ``rec_out_data[255:0]``
                             358.8 to 444.4
                             (0.7 W)
@@ -111,8 +114,8 @@ those of chains 8 and 9, which count against ``clk_rec``. Every minimum
 delay is 0, so hold is checked against data that changes at the clock
 edge. Both modes drive every input with a ``BUFx4_ASAP7_75t_L`` and load
 every output with 8 fF, as sign-off's port check does. With that load the
-worst output slew at SS is 242.2 ps (``scan_out[2]``) against the kit's
-320 ps, and no output and no cell pin of either level is over (r15, flat;
+worst output slew at SS is 241.8 ps (``scan_out[3]``) against the kit's
+320 ps, and no output and no cell pin of either level is over (r19, flat;
 r12 had two recording outputs at 321.2 and 365.5 ps). In revision B the
 worst is 237.5 ps (``scan_out[4]``) and the new recording exit's 214.7 ps
 (``rec_out_data[101]``), none over (r16, flat). Every recording output has
@@ -151,16 +154,17 @@ plan, section Clocks, resets and scan, gives the details.
 =========  ==========================================================  ==========================  ====
 clock      point                                                       figure at SS                run
 =========  ==========================================================  ==========================  ====
-clk_core   top registers, from the pin, final stage                    487.4 to 585.5 ps, mean     r15
-                                                                       517.3 ps
-clk_core   the 154 port registers against that mean                    worst 22.9 ps early         r15
-clk_core   partition clock pins, late arrival                          329.3 to 354.4 ps           r15
-clk_core   partition registers, from the partition's clock pin         182 to 223 ps, mean 203 ps  r07
-clk_core   each partition's registers against the top's, on average    within 15.1 ps (limit 30),  r15
+clk_core   top registers, from the pin, final stage                    467.7 to 574.4 ps, mean     r19
+                                                                       494.5 ps
+clk_core   the 154 port registers against that mean                    worst 21.1 ps early         r19
+clk_core   partition clock pins, late arrival                          327.8 to 337.1 ps           r19
+clk_core   partition registers, from the partition's clock pin         mean 199.7 ps, skew 31.2    r19
+                                                                       ps (sign-off)
+clk_core   each partition's registers against the top's, on average    within 15.0 ps (limit 30),  r19
                                                                        in flat timing
-clk_core   clock skew and port skew, sign-off                          98.1 ps and 28.1 ps         r15
-clk_rec    recording registers, final stage                            196.2 to 209.3 ps, mean     r15
-                                                                       203.7 ps
+clk_core   clock skew and port skew, sign-off                          106.7 ps and 22.1 ps        r19
+clk_rec    recording registers, final stage                            193.7 to 211.8 ps, mean     r19
+                                                                       203.0 ps
 clk_core   revision B: top registers, final stage                      489.9 to 591.6 ps, mean     r16
                                                                        520.6 ps
 clk_core   revision B: partition clock pins, late arrival              330.2 to 367.5 ps           r16
@@ -174,11 +178,12 @@ clk_rec    revision B: recording registers, final stage                197.5 to 
 The figures marked final stage come from the flow's own extraction there,
 the average against the top's from flat timing on sign-off's extraction,
 and the skews from sign-off. The Liberty models carry the insertion of the
-delivered layout. Revision B keeps the base's clock cells, connections and wires
-(``check-eco``): its detailed route takes the clock nets as they are and
-routes only the other signal nets again. Run r16 came from an earlier
-route that laid the clock nets anew too, so its insertions differ from
-r15's by a few ps.
+delivered layout. Revision B's route now keeps the base's clock cells,
+connections and wires (``check-eco`` compares them) and routes only the
+other signal nets again, except the clock nets of recording flops that
+its ECO moves or resizes to another layout; that route is not signed off
+yet. Run r16 came from an earlier route that laid the clock nets anew, so
+its insertions differ from those of its base (r15) by a few ps.
 
 Resets
 ------
@@ -226,16 +231,17 @@ may take 1.0%, measured from its pins, and the top 2.0%, from the feed
 points to the partition pins.
 
 ====  ===============  =========  ===============  ==========================  =====
-rail  partition (r15)  top (r15)  sum              top, revision B (r16)       limit
+rail  partition (r19)  top (r19)  sum              top, revision B (r16)       limit
 ====  ===============  =========  ===============  ==========================  =====
 VDD   0.90%            1.78%      2.68%            1.78% (sum 2.68%)           3%
 VSS   0.84%            1.85%      2.69%            1.85% (sum 2.69%)           3%
 ====  ===============  =========  ===============  ==========================  =====
 
 Sign-off's power at the typical corner with the ``workload`` activity of
-the testbench is 96.4 mW for the partition and 589.1 mW for the top
-(r15, as in r07 and r12), in which each partition counts with its own 96.4 mW (578.4 mW for
-all six), and 591.6 mW for revision B (r16). Each SRAM is taken as 1.5 mW.
+the testbench is 96.3 mW for the partition and 588.5 mW for the top
+(r19), in which each partition counts with its own 96.3 mW (577.8 mW for
+all six), and 591.6 mW for release 1.0's revision B (r16). Each SRAM is
+taken as 1.5 mW.
 
 Scan and test mode
 ------------------
@@ -271,11 +277,11 @@ every corner with 10% on-chip variation on its cells, against 5% on the
 other cells and nets (the plan, section Timing budgets). These figures rest
 on it and are estimates:
 
-- the partition's setup of +20.5 ps at SS and hold of +4.0 ps at FF (r07)
+- the partition's setup of +9.5 ps at SS and hold of +5.5 ps at FF (r19)
 - flat timing of the whole design, whose worst setup path lies in a
-  partition (+20.5 ps at SS, r11)
+  partition (+9.5 ps at SS, r19)
 - the power of both levels and the IR drops above, because each SRAM is
-  taken as 1.5 mW rather than read from a model (r07, r11)
+  taken as 1.5 mW rather than read from a model (r19)
 
 The partition's ports are registered on both sides, so the port figures of
 both levels pass through no SRAM. The SRAM also has no layout, so DRC and
@@ -288,19 +294,21 @@ Known weaknesses
   inputs +43.2 ps and its ``out_ready`` input +48.6 ps (r16, sign-off's
   tables). The exit's repeater nets carry the suffix ``_net`` (a stage
   after the ECO named them apart from their repeaters, r16).
-- Hold at FF is thin at the top's recording inputs: +2.95 ps at sign-off
-  and +3.0 ps flat at ``u_rec_pass.stage1_data[25]_reg/D`` (r15; revision
-  B +3.12 ps, r16), which the post-route ECO could not lift to its 4 ps
-  target; the ingress inputs keep +5.1 ps flat (revision B +4.8 ps).
+- Hold at FF is thin at the top's recording inputs: +0.87 ps at sign-off
+  and +0.9 ps flat at ``u_rec_pass.stage1_data[42]_reg/D`` (r19; release
+  1.0 +2.95 ps, its revision B +3.12 ps), which the post-route ECO could
+  not lift to its 4 ps target; the ingress inputs keep +10.3 ps flat.
 - The port registers have no clock tap of their own. Each port path
   carries 5% of both insertions, about 80 ps of setup at SS (the plan,
   section Clocks, resets and scan).
-- The partition keeps only 4.0 ps of hold at FF (r07), and flat timing read
+- The partition keeps only 5.5 ps of hold at FF (r19), and flat timing read
   up to 8 ps less hold at a partition input than the top with the
   partition's view (r09).
 - ``make signoff`` from a fresh clone (r15 and r16) signed off all three
-  configurations in release runs, but was stopped and started again
-  several times on the way; the run records list each stop.
+  configurations of release 1.0 in release runs, and that of the mended
+  RTL (r19) its base, but each was stopped and started again several
+  times on the way, and r19's later steps ran by hand as the targets that
+  it calls; the run records list each stop.
 - The flow's SDCs need the sign-off installation's ``/opt/signoff/sdc.tcl``,
   and revision B's functional SDC sources ``constraints/pce_top_func.sdc``
   by its repository path. The SDCs in the views stand alone: each is

@@ -967,7 +967,28 @@ flop stay as they are. The steps are these:
    route, since an incremental route on the base's wires stopped at pins
    without an access point (DRT-1231, run r15). The router's wires then go
    back into the ECO's database, and each net is compared with them shape
-   by shape. Fill, extraction and the stage report follow, as in the base.
+   by shape. The router does not check every rule between the wires that
+   it lays and a special net's wires: revision B's first route of r19
+   ended with no violation in the router, and its own rule check of the
+   whole layout then marked 344 spots on clock wires (corner spacing and
+   end-of-line rules between a signal wire and a clock wire). A repair
+   therefore follows, in rounds: the router's rule check
+   (``drt::check_drc``) of the whole database, in which every wire is a
+   plain wire again, and a route of each signal net that a marker on a
+   clock wire (or on a net that an earlier round routed) names, with the
+   clock nets held as special wiring again, the other signal nets on their
+   plain wires, which the router checks in full and may move, and each
+   marked spot an obstruction; until no such marker names a net to route
+   (four rounds at most). The repair has not yet run to its end (run
+   r19): with the other signal nets held as special wiring too, its
+   rounds left as many markers as they cleared, and with those nets on
+   plain wires the router stopped at a pin without an access point
+   (DRT-1231) on a net that it had not been given, as in r15. A clock net keeps the base's wires unless a pin of it has other
+   shapes than in the base, which happens where step 3 moves a recording
+   flop or resizes it to a cell of another layout (a swap of flavour
+   keeps the layout): such a net is routed again in the repair's first
+   round, as any net whose pins moved. Fill, extraction and the stage
+   report follow, as in the base.
 
 ``signoff/pce_top_rev_b.toml`` holds the base's limits with revision B's
 port budgets and a ``[frozen]`` table against the base's final database
@@ -975,7 +996,9 @@ port budgets and a ``[frozen]`` table against the base's final database
 the touched instances (added, removed, resized and moved, the recording
 flops aside) against 6% of the base's cells and compares every clock cell,
 its place, and every clock net's pins and wires (segments, vias and
-non-default rule) with the base.
+non-default rule) with the base; only a clock net that reaches a recording
+flop whose clock pin moved or changed its shapes may have other wires, and
+the check names each such net.
 
 Eight-beam derivative
 ---------------------

@@ -214,7 +214,7 @@ parasitics and propagated clocks, and hold is read at the fast corner.
      - 222,680 (die)
    * - r19
      - all six-beam
-     - the mended RTL laid out again (``make signoff DERIVATIVE=0``): ``pce_beam`` SIGNOFF PASS; ``pce_top`` record run passes; revision B routed with the clock nets held with the base's wires (clean); release runs of the tops and the own checks not run yet
+     - the mended RTL laid out again (``make signoff DERIVATIVE=0``): ``pce_beam`` and ``pce_top`` SIGNOFF PASS in release runs, own checks pass; revision B routed with the clock nets held (router clean) fails sign-off's routing (291 rule items at clock wires, 2 opens); its repair stage not closed (DRT-1231)
      - +47.4
      - 0
      - +0.87 (FF)

@@ -8,47 +8,43 @@ replicas, three 256-point inverse FFTs), and splices them into one range
 line per beam for the plot extractor. It is built in ASAP7 at 1.2 GHz
 around one hardened partition, `pce_beam`, with sixteen 256x32 SRAMs, and
 ships in two beam counts from the same RTL: `pce_top` holds six copies of
-the partition (96 SRAMs, 578.2 x 289.1 um, release 1.0, with its revision
-B), and the derivative `pce_top8` holds eight (128 SRAMs, 770.2 x 289.1 um,
-release 1.1, not signed off yet). The 256-bit recording bus crosses each
+the partition (96 SRAMs, 578.2 x 289.1 um; release 1.0 with its revision
+B, and the base of the mended RTL signed off in run r19), and the
+derivative `pce_top8` holds eight (128 SRAMs, 770.2 x 289.1 um, release
+1.1, not signed off yet). The 256-bit recording bus crosses each
 top on its own 1.0 GHz clock.
 
-![pce_top_rev_b routed (r16, the release build): the six partitions outlined, the top's own cells in the spine by kind, the pins by interface (the recording exit at 0.7 W on the south edge), and a strip of the spine enlarged](runs/r16_rev_b.png)
+![pce_top routed (r19, the release build of the mended RTL): the six partitions outlined, the top's own cells in the spine by kind, the pins by interface, and a strip of the spine enlarged](runs/r19_top.png)
 
 The partition's RTL was mended after release 1.0 for three defects seen at
 the ports (commit 5e3cb9c: an ignored sweep start counted in `ERRORS` one
 cycle late, the sign of a negative cell part lost at the clip, and a block
 that could copy the processing registers between the two words of a body
 beat), and revision B's route now keeps the base's clock wires. Release
-1.0's layouts hold the RTL before those mends. The layout of the mended
-RTL, at every level, is being built (run r19, `make signoff DERIVATIVE=0`
-in a fresh clone, runs/r19_mended_release.rst): the partition gave
-`SIGNOFF PASS` in its release run (+9.5 ps of setup at SS, +5.5 ps of
-hold at FF), the top's record run passes (+47.4 ps, +0.87 ps at the
-recording inputs), and revision B is routed clean with the base's clock
-wires held; the top's and revision B's release runs, the own checks and
-the views have not run. Until they have, the tables below give release
-1.0's figures, and `runs/signoff.csv` holds r19's record runs.
+1.0 (commit f4aadb2) holds the RTL before those mends. The mended RTL was
+laid out again in run r19, the release build (`make signoff
+DERIVATIVE=0` in a fresh clone with an empty `build/`, brought forward as
+revision B's route stages changed; runs/r19_mended_release.rst). Its base
+is signed off: `pce_beam` and `pce_top` gave **`SIGNOFF PASS`** in release
+runs (`signoff run --release`, nothing open), with 29 and 30 checks
+passing (`pce_top`: +47.4 ps of setup at SS, +0.87 ps of hold at FF,
+1.85% IR drop), and the project's own checks pass on it (flat timing
+across the levels in both modes at both corners, with no port and no cell
+pin over the slew limit; scan shift; SLVT share; flat clock; the reset
+simulation); `make signoff` built its views. The base table below gives
+r19's figures.
 
-Release 1.0 is commit f4aadb2. Every figure below comes from runs r15
-and r16, the release build: `make signoff` in a fresh clone with an empty
-`build/`, over three sessions, brought forward to f4aadb2 as revision B's
-stages were fixed (runs/r15_release.rst and runs/r16_rev_b_signoff.rst).
-The content stamps kept every stage whose inputs the later commits left
-as they were, so the base's stages ran once, on the flow of d0b776f,
-which f4aadb2 holds unchanged for them. The commits after f4aadb2 change
-documents and run records only. All three configurations gave
-**`SIGNOFF PASS`** in release runs (`signoff run --release`, nothing
-open): `pce_beam` with 29 checks passing and `pce_top` with 30 (r15,
-+50.5 ps of setup at SS, +2.95 ps of hold at FF, 1.85% IR drop), and
-revision B, `pce_top_rev_b`, with 31 checks passing (r16, +21.6 ps of setup at SS,
-+3.12 ps of hold at FF, 1,100 instances touched, 4.08% of the base's).
-The project's own checks pass on the base and on revision B (flat timing
-across the levels in both modes at both corners, with no port and no
-cell pin over the slew limit; scan shift; SLVT share; flat clock; the
-base's reset simulation; revision B's touched-instance count and clock
-identity), and `make signoff` built the hand-off views of both
-revisions. What is open is listed at the end.
+Revision B of the mended base is not signed off. Its route, which holds
+the clock nets with the base's wires, failed sign-off's routing check in
+its record run (291 rule items between clock wires and other nets, which
+the router had not checked against the held wires, and two clock nets
+opened at recording flops that the ECO resized); a route repair stage now
+follows the route (plan, section Revision B, step 4) and has not yet
+closed it, so revision B's sign-off and own checks have not run on a
+repaired layout. The revision B
+table below therefore still gives release 1.0's revision B (runs r15 and
+r16, on the RTL before the mends), whose route laid the clock nets anew.
+What is open is listed at the end.
 
 ## Targets and results
 
@@ -56,28 +52,32 @@ revisions. What is open is listed at the end.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput per beam | 50 MS/s sustained | 56.9 MS/s sustained (offered 57) | r15, bench `workload` in sign-off |
-| FFT engine loop | at most 11 cycles, odd | 11 | r15, bench `workload` |
-| clk_core setup, routed `pce_beam`, SS | slack at least 0 | +20.5 ps (sign-off) | r15 (layout hash equal to r07) |
-| hold, routed `pce_beam`, FF | slack at least 0 | +4.0 ps (sign-off) | r15 |
-| clk_core setup, routed `pce_top`, SS | slack at least 0 | +50.5 ps (sign-off); flat across the levels +20.5 ps (the partition's own worst path) | r15 |
-| hold, routed `pce_top`, FF | slack at least 0 | +2.95 ps (sign-off, `rec_in_data[25]`); flat +3.0 ps | r15 |
-| ingress budget | 375 ps in and out, with 100 ps of slack kept for revision B | `in_*` in +119.0 ps, `in_ready` +188.1 ps at SS (flat); sign-off's tables +121.8 and +185.3 ps | r15 |
-| egress budget | 333 ps in and out, with 100 ps of slack kept for revision B | `out_ready` +112.5 ps, outputs +162.4 ps at SS (flat); sign-off's tables +115.4 and +159.6 ps | r15 |
-| recording bus | 500 ps in and out | in +232.9 ps, out +152.8 ps at SS (flat and sign-off's tables) | r15 |
-| output ports' slew at SS | the kit's 320 ps with the specified 8 fF | worst 242.2 ps (`scan_out[2]`), 0 of 339 over, and no cell pin of either level over (own check, flat) | r15 |
+| throughput per beam | 50 MS/s sustained | 56.9 MS/s sustained (offered 57) | r19, bench `workload` in sign-off |
+| FFT engine loop | at most 11 cycles, odd | 11 | r19, bench `workload` |
+| clk_core setup, routed `pce_beam`, SS | slack at least 0 | +9.47 ps (sign-off) | r19 |
+| hold, routed `pce_beam`, FF | slack at least 0 | +5.47 ps (sign-off) | r19 |
+| clk_core setup, routed `pce_top`, SS | slack at least 0 | +47.4 ps (sign-off); flat across the levels +9.5 ps (the partition's own worst path) | r19 |
+| hold, routed `pce_top`, FF | slack at least 0 | +0.87 ps (sign-off, `rec_in_data[42]`); flat +0.9 ps | r19 |
+| ingress budget | 375 ps in and out, with 100 ps of slack kept for revision B | `in_*` in +107.1 ps, `in_ready` +186.7 ps at SS (flat); sign-off's tables +119.0 and +179.3 ps | r19 |
+| egress budget | 333 ps in and out, with 100 ps of slack kept for revision B | `out_ready` +139.8 ps, outputs +207.8 ps at SS (flat); sign-off's tables +147.2 and +200.5 ps | r19 |
+| recording bus | 500 ps in and out | in +215.7 ps, out +158.7 ps at SS (flat and sign-off's tables) | r19 |
+| output ports' slew at SS | the kit's 320 ps with the specified 8 fF | worst 241.8 ps (`scan_out[3]`), 0 of 339 over, and no cell pin of either level over (own check, flat) | r19 |
 | partition ports | 180 ps in and out | +416.2 ps worst | r05 |
-| SLVT share | at most 28% | 0.25% routed `pce_beam` (125 cells), 0.24% routed `pce_top` (65 cells), own check | r15 |
-| scan shift through every chain | pattern through each chain | routed `pce_beam`: 4 chains pass; routed `pce_top`: 10 chains pass (a partition as one flop a chain), partition chains and tails traced | r15 |
-| partition starting utilization | 52% | 51.71% | r07 (floorplan check) |
+| SLVT share | at most 28% | 0.47% routed `pce_beam` (231 cells), 0.37% routed `pce_top` (98 cells), own check | r19 |
+| scan shift through every chain | pattern through each chain | routed `pce_beam`: 4 chains pass; routed `pce_top`: 10 chains pass (a partition as one flop a chain), partition chains and tails traced | r19 |
+| partition starting utilization | 52% | 51.46% | r19 (floorplan report) |
 | plain top channels | at most 12 um | 5.65 um | r05 |
-| outlines | frozen: 186.300 x 125.550 um and 578.232 x 289.116 um | 23,390 um2 and 167,176 um2 (sign-off goals pass at both levels) | r15 |
-| static IR drop | 3% per rail (1% partition, 2% top) | `pce_beam` 0.90% VDD, 0.84% VSS; `pce_top` 1.78% VDD, 1.85% VSS, from the SoC's feed points to the partitions' pins (sign-off) | r15 |
-| power | (no target) | `pce_beam` 96.4 mW; `pce_top` 589.1 mW with every partition at its own 96.4 mW (sign-off, typical corner, `workload` activity) | r15 |
-| routing layers | M1-M6 partition, M1-M7 top | `pce_beam` routed on M2-M6, `pce_top` on M2-M7; router clean, DRC and LVS pass (sign-off) | r15 |
-| size | about 230,000 placed cells; 6 or 8 beams | 6 beams, 280,889 cells at all levels (sign-off's count; 50,572 a partition and 26,941 at the top) | r15 |
+| outlines | frozen: 186.300 x 125.550 um and 578.232 x 289.116 um | 23,390 um2 and 167,176 um2 (sign-off goals pass at both levels) | r19 |
+| static IR drop | 3% per rail (1% partition, 2% top) | `pce_beam` 0.90% VDD, 0.84% VSS; `pce_top` 1.78% VDD, 1.85% VSS, from the SoC's feed points to the partitions' pins (sign-off) | r19 |
+| power | (no target) | `pce_beam` 96.3 mW; `pce_top` 588.5 mW with every partition at its own 96.3 mW (sign-off, typical corner, `workload` activity) | r19 |
+| routing layers | M1-M6 partition, M1-M7 top | `pce_beam` routed on M2-M6, `pce_top` on M2-M7; router clean, DRC and LVS pass (sign-off) | r19 |
+| size | about 230,000 placed cells; 6 or 8 beams | 6 beams, 275,021 cells at all levels (sign-off's count of synthesized cells: 42,340 a partition and 20,981 at the top); 323,663 placed (49,548 a partition and 26,375 at the top) | r19 |
 
 ### Revision B (`pce_top_rev_b`, an ECO on the routed base)
+
+These are release 1.0's figures (r16, on r15's base, the RTL before the
+mends); revision B of the mended base is not signed off (above, and the
+open items).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -85,7 +85,7 @@ revisions. What is open is listed at the end.
 | frozen base | `[frozen]`: clock tree, logic, outline and pin order as the base's final database; only the recording exit's pins move | `frozen` passes (sign-off): clock tree, logic and outline with no change; pin order with three pins excepted (`rec_out_valid`, `rec_out_data[179]`, `scan_en`), whose neighbours change because the exit moves east past the test pins that the base's exit enclosed; the bus and the test pins keep their order | r16 |
 | equivalence to the frozen RTL | `equiv` and `rtl`; no RTL patch | both pass (sign-off) | r16 |
 | recording exit | south exit moved from 0.3 W to 0.7 W, pin order kept | pins at x 358.8 to 444.4 um on M7 (`place_bus_pins`, four free tracks a pin) | r16 |
-| ECO size | at most 6% of the base top's instances touched, the recording pipeline flops aside; clock cells and connections as the base's | 1,100 of 26,941 (4.08%: 623 added, 250 resized, 227 moved, none removed); 1,324 clock cells and 1,326 clock nets identical (`make check-eco`) | r16 |
+| ECO size | at most 6% of the base top's instances touched, the recording pipeline flops aside; clock cells and connections as the base's | 1,100 of 26,941 (4.08%: 623 added, 250 resized, 227 moved, none removed); 1,324 clock cells and 1,326 clock nets identical in cells, places and pins (`make check-eco` of r16, which compared no wires: r16's route laid the clock wires anew) | r16 |
 | setup, SS | slack at least 0 | +21.6 ps (sign-off's worst: the output `rec_out_data[218]`, on clk_rec; clk_core inside the top +41.1 ps); flat +20.5 ps (the partition's own worst path) | r16 |
 | hold, FF | slack at least 0 | +3.12 ps (sign-off, `rec_in_data[25]`); flat +3.1 ps | r16 |
 | ingress budget | 458 ps in and out | `in_*` in +43.2 ps, `in_ready` +105.5 ps at SS (sign-off's tables); flat +43.8 and +104.9 ps | r16 |
@@ -199,7 +199,12 @@ revision B's route), the own checks 54 and the base's views 10
 took 108 minutes at twelve threads, its post-route ECO to GDS 8, its
 record run 7 and its release run 95 at eight jobs (DRC 95), its own
 checks 41 and its views 6, the last two beside the release run
-(runs/r16_rev_b_signoff.rst).
+(runs/r16_rev_b_signoff.rst). In r19, on the mended RTL, the partition
+took 113 minutes to its views, its record and release runs 27 and 98, the
+top's flow 166 (its detailed route 122 at twelve threads), its record and
+release runs 11 and 110 at six jobs, the base's own checks about 37 and
+its views 7; revision B's route with the clock nets held took 64 and its
+record run 12 (runs/r19_mended_release.rst).
 
 ## Tools
 
@@ -219,18 +224,37 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/`, `Makefile` | the Yosys and OpenROAD flow, one script a stage, and the hand-off views (`make views`) |
 | `scripts/` | the project's own checks (floorplan, scan, SLVT share, flat timing with port paths and port slew, hold buffers by class, the ECO's touched instances), the worst slack of each interface from a sign-off run's timing tables, the supply feed points and the layout picture |
-| `eco/` | revision B: its constraints, the ECO script on the routed base, its route (the clock nets held with the base's wires as special nets, the other signal nets routed again and put back), post-route ECO (with setup swaps), final stage and report, and the renaming of nets that share an instance's name |
+| `eco/` | revision B: its constraints, the ECO script on the routed base, its route (the clock nets held with the base's wires as special nets, the other signal nets routed again and put back, then rounds of the router's rule check and a route of each marked net), post-route ECO (with setup swaps), final stage and report, and the renaming of nets that share an instance's name |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
 
-- The mended RTL's release (r19) is not finished: the top's release run,
-  revision B's record and release runs, `check-eco` with its clock-wire
-  comparison, every product's own checks and views, and the interface
-  slacks have not run on it. Hold at the top's recording inputs is +0.87
-  ps at FF in its record run (release 1.0: +2.95 ps).
-
+- Revision B of the mended base (r19) is not signed off. Its first
+  route held the clock nets with the base's wires and failed sign-off's
+  routing check in its record run: 291 rule items (corner spacing and
+  end-of-line rules on M1 to M4), each between a clock wire and another
+  net or a flop's pin, which the router had not checked against the held
+  wires, and two
+  clock nets open at recording flops that the ECO resized to `SDFHx4`.
+  The route repair stage that now follows the route has not closed it:
+  with the other signal nets held as special wiring its rounds left as
+  many markers as they cleared (254 after 344), and with them on plain
+  wires the router stopped at a pin without an access point (DRT-1231,
+  a scan-enable pin of a net that it was not given), as in r15; `make
+  signoff` therefore stops at revision B's repair stage. Not run on a
+  repaired layout: revision B's post-route ECO, record and release runs,
+  `check-eco` with its clock-wire comparison, its own checks and views,
+  and its interface slacks on the new layout. Revision B's figures above
+  are release 1.0's, whose route laid the clock nets anew (r16: partition
+  clock pins 330.2 to 367.5 ps late at SS against the base's 329.3 to
+  354.4 ps, clock skew 101.7 against 98.1 ps, port skew 29.0 against 28.1
+  ps, each partition's registers within 19.7 against 15.1 ps of the
+  top's).
+- Hold at the base top's recording inputs is +0.87 ps at FF in sign-off
+  and +0.9 ps flat (`rec_in_data[42]` to `u_rec_pass.stage1_data[42]_reg/D`,
+  r19; release 1.0: +2.95 ps); the post-route ECO left nine recording
+  inputs under its 4 ps target. Not studied further.
 - Release 1.1 is not signed off. On r17's final layout sign-off (DRC,
   coverage and mutants left out) failed on the clock slew at TT (68.0 ps
   against 60 ps at 32 register clock pins behind queue-entry clock gates
@@ -279,11 +303,10 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
   exit's repeater nets were named after their repeaters in the ECO stage,
   which a later stage renames (r16); naming them apart at the source was
   left, since it would route revision B again.
-- Hold at FF is thin at the top: +2.95 ps at sign-off (`rec_in_data[25]`
-  to `u_rec_pass.stage1_data[25]_reg/D`), +3.0 ps flat, and +3.12 ps in
-  revision B; the post-route ECO left that input under its 4 ps target.
-  The top has 1,762 hold buffers (revision B 1,766; r12: 1,424); not
-  studied.
+- Hold at FF was thin at release 1.0's top as well: +2.95 ps at sign-off
+  (`rec_in_data[25]`), +3.0 ps flat, and +3.12 ps in revision B. The top
+  has 1,251 hold buffers in r19 (release 1.0: 1,762; revision B 1,766;
+  r12: 1,424); not studied.
 - Port registers: no clock tap of their own. Their paths keep over 100 ps
   at SS (r15, flat timing), with the flow timing them 100 ps inside their
   budgets up to global route (plan, sections Clocks, resets and scan, and
@@ -293,7 +316,12 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
   so reruns the partition, which was left as it is. Revision B's post-route
   ECO (`eco/rev_b_eco_find.tcl`) repeats the closing lines of the base's
   (the worst-slack line and the edits file), since changing the base's
-  script would run the base's ECO stage and sign-off again.
+  script would run the base's ECO stage and sign-off again. The route
+  repair's scripts (`eco/rev_b_repair_hold.py`, `eco/rev_b_repair_splice.py`)
+  repeat the database loading and the writing of a wire as special wiring
+  of `eco/rev_b_hold.py` and `eco/rev_b_splice.py`; moving them into a
+  shared module changes the route stage's inputs and so routes revision B
+  again.
 - Mutants that survive the bench, each explained and listed in
   `tb/README.md`, with the bench's known weaknesses (the ignored-sweep
   error count is not driven to saturation).
