@@ -123,6 +123,10 @@ run (eight jobs, 732 s) failed on routing:
                   M3 and M4, metal spacing, one short and two minimum areas on M1)
    setup_slack_ns=0.020133 hold_slack_ns=0.001462
 
+Its other figures (setup +20.1 ps at SS, hold +1.46 ps at FF, 591.1 mW)
+are of a layout that fails, so ``runs/signoff.csv`` keeps revision B's
+rows of r16 (release 1.0); its base rows are r19's.
+
 Diagnosis, from the items and the databases:
 
 - Every rule item lies between a clock wire and another net. The router
