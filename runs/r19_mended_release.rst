@@ -193,12 +193,20 @@ clock buffer, a clock net cut to one segment, 7% of the cells moved), and
 It compares wires, not connectivity: the two clock nets that sign-off
 found open carry the base's wires, which is what it passes.
 
-Next: the repair with every other wire held as special wiring (no pin
-access stop), and obstructions that stand in for the rules the router
-skips at the held wires' line ends and corners near the nets that it
-routes (the kit's corner spacing of 0.020 um and end-of-line keep-out of
-0.025 um on M2 and M3, against a minimum spacing of 0.018 um), judged on
-the second round's marker count before any further run.
+A trial by hand outside the flow (scratch folder, the first round only)
+held every other wire as special wiring again and added obstructions
+that stand in for the rules the router skips at the held wires' ends: a
+cap 0.014 um beyond and 0.008 um beside each held wire end on M2 to M4
+inside the global routes of the nets to route (417,942 caps; the kit's
+corner spacing is 0.020 um and end-of-line keep-out 0.025 um on M2 and
+M3, against a minimum spacing of 0.018 um). The router read 7,117
+violations after its first iteration, 2,503, 2,148 and 1,200 after the
+next three, about five minutes each, and was stopped: caps on every
+held end in those regions block far more than the rules do. Not tried
+yet: caps only at the ends and corners that the check marks, or the
+router's incremental mode with each DRT-1231 pin's net routed again too
+(the remedy that closed r15's revision B at the cost of routing every
+signal net).
 
 A change to ``scripts/clock_wires.py`` (a helper added for the repair),
 which the route stage's stamp lists, started revision B's route again
