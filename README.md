@@ -176,7 +176,10 @@ then revision B's sign-off, the ECO checks, every product's own checks
 (`make checks-top8` for the derivative) and views (`make views-top8`), and
 its four sign-off runs are release runs (`--release`: the release bars,
 with nothing open). `make signoff DERIVATIVE=0` leaves the derivative out
-(its flow, sign-off, checks and views). A release run compares its main figures with
+(its flow, sign-off, checks and views). At this commit `make signoff`
+stops at revision B's route repair stage, which has not closed (open
+items); the base's stages, sign-off runs, checks and views come before
+it. A release run compares its main figures with
 `runs/signoff.csv` and can't write it, so before each one `make signoff`
 records the figures of the layout that it built, in a run of the checks
 that give them alone (`--only ... --record`). In `make signoff` that
