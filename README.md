@@ -177,9 +177,9 @@ then revision B's sign-off, the ECO checks, every product's own checks
 its four sign-off runs are release runs (`--release`: the release bars,
 with nothing open). `make signoff DERIVATIVE=0` leaves the derivative out
 (its flow, sign-off, checks and views). At this commit `make signoff`
-stops at revision B's route repair stage, which has not closed (open
-items); the base's stages, sign-off runs, checks and views come before
-it. A release run compares its main figures with
+fails at revision B's route repair stage, which has not closed (open
+items), and so also at the steps that need revision B's layout; the
+base's flows, sign-off runs, own checks and views still run. A release run compares its main figures with
 `runs/signoff.csv` and can't write it, so before each one `make signoff`
 records the figures of the layout that it built, in a run of the checks
 that give them alone (`--only ... --record`). In `make signoff` that
@@ -245,7 +245,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
   many markers as they cleared (254 after 344), and with them on plain
   wires the router stopped at a pin without an access point (DRT-1231,
   a scan-enable pin of a net that it was not given), as in r15; `make
-  signoff` therefore stops at revision B's repair stage. Not run on a
+  signoff` therefore fails at revision B's repair stage. Not run on a
   repaired layout: revision B's post-route ECO, record and release runs,
   `check-eco` with its clock-wire comparison, its own checks and views,
   and its interface slacks on the new layout. Revision B's figures above
