@@ -20,63 +20,27 @@ $(REV_B)/eco.stamp: FORCE | $(TOP)/final.odb
 $(REV_B)/groute.odb: $(REV_B)/eco.stamp
 	$(call rev_b,eco/rev_b.tcl,eco)
 
-# detailed route of the base's route script on the ECO's database: the clock nets held with the base's wires as
-# special nets, every other signal net routed again from its global route, and the router's wires put back into
-# the ECO's database (eco/rev_b_route.tcl gives the reason)
+# detailed route of the base's route script on the ECO's database, with every net routed again from its global
+# route, the clock nets too (eco/rev_b_full_route.tcl gives the reason)
 $(REV_B)/route.stamp: FORCE | $(REV_B)/groute.odb
-	@$(STAMP) $@ $(REV_B)/groute.odb $(TOP)/final.odb eco/rev_b_hold.py eco/rev_b_route.tcl eco/rev_b_splice.py \
-	  scripts/clock_wires.py flow/top_route.tcl $(TOP_BACKEND_INPUTS)
+	@$(STAMP) $@ $(REV_B)/groute.odb eco/rev_b_full_route.tcl flow/top_route.tcl $(TOP_BACKEND_INPUTS)
 
 $(REV_B)/route.odb: $(REV_B)/route.stamp
-	$(call rev_b,-python eco/rev_b_hold.py,route_hold)
-	$(call rev_b,eco/rev_b_route.tcl,route)
-	$(call rev_b,-python eco/rev_b_splice.py,route_splice)
+	$(call rev_b,eco/rev_b_full_route.tcl,route)
 
-# Route repair: the router's own rule check of the spliced database, where the clock wires are plain wires again,
-# and a round that routes again the nets of the markers on a clock net or on a net that an earlier round routed,
-# until no such marker has a net to route, in four rounds at most (eco/rev_b_repair_hold.py gives the reason).
-# The result is repaired.odb.
-REPAIR_ROUNDS := 1 2 3 4 5
-$(REV_B)/repair.stamp: FORCE | $(REV_B)/route.odb
-	@$(STAMP) $@ $(REV_B)/route.odb $(TOP)/final.odb eco/rev_b_repair_check.tcl eco/rev_b_repair_hold.py \
-	  eco/rev_b_repair_route.tcl eco/rev_b_repair_splice.py scripts/clock_wires.py scripts/clock_pins.py \
-	  $(TOP_BACKEND_INPUTS)
-
-repair_step = DESIGN=pce_top OUT=$(REV_B) BASE=$(TOP) ROUND=$$round CURRENT=$$current DRC=$(REV_B)/repair_$$round.drc \
-  NEXT=$(REV_B)/repair_$$round.odb openroad -no_splash -exit $(1) >$(REV_B)/repair_$(2)_$$round.log 2>&1 \
-  || { tail -25 $(REV_B)/repair_$(2)_$$round.log; exit 1; }
-
-$(REV_B)/repaired.odb: $(REV_B)/repair.stamp
-	@echo "== pce_top_rev_b repair"
-	@start=$$SECONDS; rm -f $(REV_B)/repair.rpt $(REV_B)/repair_routed.txt $@; current=$(REV_B)/route.odb; \
-	for round in $(REPAIR_ROUNDS); do \
-	  $(call repair_step,eco/rev_b_repair_check.tcl,check); \
-	  $(call repair_step,-python eco/rev_b_repair_hold.py,hold); \
-	  tail -1 $(REV_B)/repair.rpt; \
-	  count=$$(sed -n 's/.*, \([0-9]*\) nets to route .*/\1/p' $(REV_B)/repair_hold_$$round.log); \
-	  test -n "$$count" || { echo "no count of nets to route in $(REV_B)/repair_hold_$$round.log"; exit 1; }; \
-	  if test $$count -eq 0; then cp $$current $@; echo "repair $$((SECONDS - start)) s" >$(REV_B)/repair.time; exit 0; fi; \
-	  test $$round != $(lastword $(REPAIR_ROUNDS)) || break; \
-	  $(call repair_step,eco/rev_b_repair_route.tcl,route); \
-	  $(call repair_step,-python eco/rev_b_repair_splice.py,splice); \
-	  tail -1 $(REV_B)/repair.rpt; current=$(REV_B)/repair_$$round.odb; \
-	done; echo "FAIL route repair: nets still marked after $(words $(REPAIR_ROUNDS)) checks"; exit 1
-
-# the base's post-route ECO and setup swaps, on revision B's repaired routes and constraints, with the nets that
+# the base's post-route ECO and setup swaps, on revision B's routes and constraints, with the nets that
 # share their name with an instance named apart (eco/rev_b_names.tcl)
-$(REV_B)/eco_find.stamp: FORCE | $(REV_B)/repaired.odb
-	@$(STAMP) $@ $(REV_B)/repaired.odb eco/rev_b_eco_find.tcl eco/rev_b_repaired.tcl eco/rev_b_names.tcl \
-	  flow/top_eco_find.tcl $(REV_B_INPUTS)
+$(REV_B)/eco_find.stamp: FORCE | $(REV_B)/route.odb
+	@$(STAMP) $@ $(REV_B)/route.odb eco/rev_b_eco_find.tcl eco/rev_b_names.tcl flow/top_eco_find.tcl $(REV_B_INPUTS)
 
 $(REV_B)/eco_edits.tcl: $(REV_B)/eco_find.stamp
 	$(call rev_b,eco/rev_b_eco_find.tcl,eco_find,FUNC_SDC=eco/pce_top_rev_b_func.sdc)
 
 $(REV_B)/post_route.stamp: FORCE | $(REV_B)/eco_edits.tcl
-	@$(STAMP) $@ $(REV_B)/repaired.odb $(REV_B)/eco_edits.tcl eco/rev_b_post_route.tcl eco/rev_b_repaired.tcl \
-	  flow/top_eco.tcl $(REV_B_INPUTS)
+	@$(STAMP) $@ $(REV_B)/route.odb $(REV_B)/eco_edits.tcl flow/top_eco.tcl $(REV_B_INPUTS)
 
 $(REV_B)/eco.odb: $(REV_B)/post_route.stamp
-	$(call rev_b,eco/rev_b_post_route.tcl,post_route)
+	$(call rev_b,flow/top_eco.tcl,post_route)
 
 $(REV_B)/final.stamp: FORCE | $(REV_B)/eco.odb
 	@$(STAMP) $@ $(REV_B)/eco.odb eco/rev_b_final.tcl eco/rev_b_names.tcl flow/top_final.tcl $(REV_B_INPUTS)
@@ -103,7 +67,7 @@ eco-rev-b: $(REV_B)/groute.odb
 	@head -3 $(REV_B)/eco.rpt
 
 route-rev-b: $(REV_B)/final_rev_b.rpt
-	@cat $(REV_B)/route.rpt $(REV_B)/repair.rpt
+	@cat $(REV_B)/route.rpt
 	@head -8 $(REV_B)/final_rev_b.rpt
 
 gds-rev-b: $(REV_B)/final.gds

@@ -1,6 +1,6 @@
 # Revision B's first half of the post-route ECO: the base's (flow/top_eco_find.tcl: hold and slew swaps on the
-# extracted routes), on revision B's repaired routes (repaired.odb, eco/rev_b.mk) with the nets that share their
-# name with an instance named apart (eco/rev_b_names.tcl), and then setup swaps, which the base needed none of.
+# extracted routes), on revision B's routes with the nets that share their name with an instance named apart
+# (eco/rev_b_names.tcl), and then setup swaps, which the base needed none of.
 # The recording exit's new repeater chains, read with their wires, missed revision B's 500 ps output budget by up
 # to 24.7 ps at the slow corner (rec_out_data[82]), where the ECO's global route estimate had +37.5 ps.
 # Setup: each endpoint under eco_setup_target at the slow corner has one cell of its worst path moved to the next
@@ -8,7 +8,6 @@
 # slack through the cell's output keeps eco_hold_reserve at both corners; a swap moves no pin and no wire. The
 # edits are added to those of the base's script and written again to eco_edits.tcl.
 source flow/openroad.tcl
-source eco/rev_b_repaired.tcl
 source eco/rev_b_names.tcl
 source flow/top_eco_find.tcl
 
@@ -79,7 +78,7 @@ set worst [format "setup WNS %.1f ps at the slow corner; hold WNS %.1f ps at the
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]]]
 set file [open $out/eco_edits.tcl w]
 puts $file "# Written by eco/rev_b_eco_find.tcl (flow/top_eco_find.tcl, then setup swaps) from the extracted routes of\
-  $out/repaired.odb"
+  $out/route.odb"
 puts $file [list set swaps $swaps]
 puts $file [list set hold_left $hold_left]
 puts $file [list set slew_left $slew_left]
