@@ -1,5 +1,8 @@
 """Revision B's route, first step: the clock nets held with the base's wires, every other net left to the router.
 
+Not in the build: a stage of the held-clock route of revision B, which make route-rev-b runs at commit 1ad8758 and
+which did not close (runs/r19 record).
+
 The detailed router moves the wires of nets that it is given, clock trunks too, whatever their wire type, so the
 clock nets go to it as special nets, whose wires it keeps as they are (signoff help, section ECOs). From the
 ECO's database this writes route_held.def, in which every clock net carries the base's wires as special wiring

@@ -1,5 +1,8 @@
 """Revision B's route repair, first step of a round: the nets that the router's rule check marks, routed again.
 
+Not in the build: a stage of the held-clock route of revision B, which make route-rev-b runs at commit 1ad8758 and
+which did not close (runs/r19 record).
+
 The router keeps a special net's wires, but it does not check every rule against them: the first route of
 revision B (runs/r19 record) ended with 0 violations in the router and 289 in the router's own rule check
 (drt::check_drc) of the spliced database, each between a signal wire and a clock wire (corner spacing,

@@ -1,3 +1,5 @@
+# Not in the build: a stage of the held-clock route of revision B, which make route-rev-b runs at commit 1ad8758 and
+# which did not close (runs/r19 record).
 # Revision B's route repair, second step of a round: the base's router settings (flow/top_route.tcl) on
 # repair_held.def (eco/rev_b_repair_hold.py), in which only the marked nets are left to route, then the router's
 # own rule check of the whole layout with every wire as the router sees it. The router stops at 10 iterations, as a

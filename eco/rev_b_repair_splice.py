@@ -7,6 +7,9 @@ eco/rev_b_repair_splice.py
 import os
 import sys
 
+Not in the build: a stage of the held-clock route of revision B, which make route-rev-b runs at commit 1ad8758 and
+which did not close (runs/r19 record).
+
 import odb
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))

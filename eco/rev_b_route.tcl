@@ -1,3 +1,5 @@
+# Not in the build: a stage of the held-clock route of revision B, which make route-rev-b runs at commit 1ad8758 and
+# which did not close (runs/r19 record).
 # Revision B's detailed route: the base's route script in a session that reads route_held.def (eco/rev_b_hold.py),
 # where the clock nets are special nets with the base's wires and every other signal net is routed again from its
 # global route. An incremental detailed route with the untouched nets' base wires kept stopped three times with

@@ -1,6 +1,9 @@
 """Revision B's route, last step: the router's wires of every signal net put into the ECO's database, whose clock
 nets keep the base's wires, and both checked shape by shape.
 
+Not in the build: a stage of the held-clock route of revision B, which make route-rev-b runs at commit 1ad8758 and
+which did not close (runs/r19 record).
+
 The router's session reads route_held.def, in which the clock nets are special, so its database is not the one
 that the later stages take. Run as: DESIGN=pce_top OUT=build/pce_top_rev_b BASE=build/pce_top openroad -python
 -exit eco/rev_b_splice.py
