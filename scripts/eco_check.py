@@ -104,15 +104,20 @@ for name in base_cells.keys() & revision_cells.keys():
             moved_flops.add(name)
 shapes = 0
 rerouted = []
+differing = []
 for name in sorted(base_connections):
     base_shapes = wire_shapes(base.findNet(name))
     if not base_shapes:
         fail(f"clock net {name} has no wires in the base")
     if wire_shapes(revision.findNet(name)) != base_shapes:
         if not any(pin.rsplit("/", 1)[0] in moved_flops for pin in base_connections[name]):
-            fail(f"clock net {name} differs in its wires (segments, vias or non-default rule)")
+            differing.append(name)
         rerouted.append(name)
         continue
     shapes += len(base_shapes)
 pins = sum(len(value) for value in base_connections.values())
+if differing:
+    fail(f"{len(differing)} of {len(base_connections)} clock nets differ from the base in their wires (segments, vias "
+         f"or non-default rule), not only at moved or resized recording flops (first: {', '.join(differing[:3])}); "
+         f"the {len(base_clock_cells)} clock cells with their places and every clock net's {pins} pins are the base's")
 print(f"PASS eco_clock: {len(base_clock_cells)} clock cells with their places and {len(base_connections)} clock nets ({pins} pins) identical to the base, the wires of {len(base_connections) - len(rerouted)} nets too ({shapes} shapes); routed again to moved or resized recording flops: {len(rerouted)} ({', '.join(rerouted) or 'none'})")
