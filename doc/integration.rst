@@ -14,11 +14,11 @@ partitions are the base's.
 The base figures in these notes are those of the mended RTL (run r19,
 ``make signoff DERIVATIVE=0`` from a fresh clone), which gave ``SIGNOFF
 PASS`` at both levels in release runs, with +47.4 ps of setup at SS and
-+0.87 ps of hold at FF at the top. Revision B of that base is not signed
-off yet (its route holds the base's clock wires and is being repaired,
-the plan, section Revision B); its figures here are release 1.0's (commit
-f4aadb2, run r16, on the base of run r15 and the RTL before the mends),
-with +21.6 ps of setup at SS and +3.12 ps of hold at FF. No output port or
++0.87 ps of hold at FF at the top. Revision B of that base (run r20)
+routes every net again, the clock nets too (the plan, section Revision B,
+step 4), with +21.0 ps of setup at SS and +0.31 ps of hold at FF in
+sign-off; its clock nets have other wires than the base's, a miss of
+requirement 11. No output port or
 cell pin of either level is over the kit's 320 ps slew in flat timing, in
 either revision.
 
@@ -83,22 +83,22 @@ in the order listed. Positions are those of the flow since r13 (the r13
 to r19 layouts), from the south-west corner. The budgets are maximum
 delays in ps, and the slack columns give the flat timing of each
 revision's final layout with sign-off's extraction, against its own
-budgets (setup at SS, hold at FF, in ps; r19 the mended RTL's base, r16
-release 1.0's revision B).
+budgets (setup at SS, hold at FF, in ps; r19 the mended RTL's base, r20
+its revision B).
 
 =================  =======  =================  ====  =====  ===============  ===============  ==============================
-interface          edge     position (um)      base  rev B  base (r19)       rev B (r16)      ports
+interface          edge     position (um)      base  rev B  base (r19)       rev B (r20)      ports
 =================  =======  =================  ====  =====  ===============  ===============  ==============================
-ingress in         west     y 131.5 to 157.2   375   458    +107.1 / +10.3   +43.8 / +4.8     ``in_valid``, ``in_type[1:0]``,
+ingress in         west     y 131.5 to 157.2   375   458    +107.1 / +10.3   +37.2 / +9.0     ``in_valid``, ``in_type[1:0]``,
                                                                                               ``in_beam[2:0]``, ``in_data[63:0]``
-ingress out        west     y 157.5            375   458    +186.7 / +97.8   +104.9 / +91.5   ``in_ready``
-egress in          east     y 157.5            333   417    +139.8 / +18.8   +49.3 / +25.9    ``out_ready``
-egress out         east     y 131.5 to 157.2   333   417    +207.8 / +51.2   +78.6 / +49.2    ``out_valid``, ``out_type[1:0]``,
+ingress out        west     y 157.5            375   458    +186.7 / +97.8   +102.9 / +99.1   ``in_ready``
+egress in          east     y 157.5            333   417    +139.8 / +18.8   +52.3 / +20.5    ``out_ready``
+egress out         east     y 131.5 to 157.2   333   417    +207.8 / +51.2   +127.3 / +48.9   ``out_valid``, ``out_type[1:0]``,
                                                                                               ``out_beam[2:0]``, ``out_last``,
                                                                                               ``out_data[63:0]``
-recording in       north    x 133.6 to 220.2   500   500    +215.7 / +0.9    +232.4 / +3.1    ``rec_in_valid``,
+recording in       north    x 133.6 to 220.2   500   500    +215.7 / +0.9    +215.9 / +0.3    ``rec_in_valid``,
                                                                                               ``rec_in_data[255:0]``
-recording out      south    x 133.6 to 220.2   500   500    +158.7 / +65.6   +21.6 / +161.4   ``rec_out_valid``,
+recording out      south    x 133.6 to 220.2   500   500    +158.7 / +65.6   +21.0 / +170.0   ``rec_out_valid``,
                             (0.3 W), rev B                                                    ``rec_out_data[255:0]``
                             358.8 to 444.4
                             (0.7 W)
@@ -117,8 +117,8 @@ every output with 8 fF, as sign-off's port check does. With that load the
 worst output slew at SS is 241.8 ps (``scan_out[3]``) against the kit's
 320 ps, and no output and no cell pin of either level is over (r19, flat;
 r12 had two recording outputs at 321.2 and 365.5 ps). In revision B the
-worst is 237.5 ps (``scan_out[4]``) and the new recording exit's 214.7 ps
-(``rec_out_data[101]``), none over (r16, flat). Every recording output has
+worst is the new recording exit's 269.6 ps (``rec_out_data[128]``), none
+over (r20, flat). Every recording output has
 a BUFx12f port buffer, and in revision B two BUFx6f repeaters on its way
 to the new exit.
 
@@ -165,25 +165,25 @@ clk_core   each partition's registers against the top's, on average    within 15
 clk_core   clock skew and port skew, sign-off                          106.7 ps and 22.1 ps        r19
 clk_rec    recording registers, final stage                            193.7 to 211.8 ps, mean     r19
                                                                        203.0 ps
-clk_core   revision B: top registers, final stage                      489.9 to 591.6 ps, mean     r16
-                                                                       520.6 ps
-clk_core   revision B: partition clock pins, late arrival              330.2 to 367.5 ps           r16
-clk_core   revision B: each partition's registers against the top's    within 19.7 ps (limit 30),  r16
+clk_core   revision B: top registers, final stage                      470.3 to 582.6 ps, mean     r20
+                                                                       500.3 ps
+clk_core   revision B: partition clock pins, late arrival              327.8 to 351.8 ps           r20
+clk_core   revision B: each partition's registers against the top's    within 23.5 ps (limit 30),  r20
                                                                        in flat timing
-clk_core   revision B: clock skew and port skew, sign-off              101.7 ps and 29.0 ps        r16
-clk_rec    revision B: recording registers, final stage                197.5 to 209.4 ps, mean     r16
-                                                                       204.5 ps
+clk_core   revision B: port skew, sign-off                             27.1 ps                     r20
+clk_rec    revision B: recording registers, final stage                194.9 to 212.7 ps, mean     r20
+                                                                       204.1 ps
 =========  ==========================================================  ==========================  ====
 
 The figures marked final stage come from the flow's own extraction there,
 the average against the top's from flat timing on sign-off's extraction,
 and the skews from sign-off. The Liberty models carry the insertion of the
-delivered layout. Revision B's route now keeps the base's clock cells,
-connections and wires (``check-eco`` compares them) and routes only the
-other signal nets again, except the clock nets of recording flops that
-its ECO moves or resizes to another layout; that route is not signed off
-yet. Run r16 came from an earlier route that laid the clock nets anew, so
-its insertions differ from those of its base (r15) by a few ps.
+delivered layout. Revision B keeps the base's clock cells, their places
+and every clock net's connections and non-default rules, but its route
+lays the clock nets anew (780 of 1,268 with other wires than the base's,
+which ``check-eco`` reports; requirement 11 freezes them), so its
+insertions differ from the base's: the partition clock pins up to
+14.7 ps later (the plan, section Revision B, step 4).
 
 Resets
 ------
@@ -231,7 +231,7 @@ may take 1.0%, measured from its pins, and the top 2.0%, from the feed
 points to the partition pins.
 
 ====  ===============  =========  ===============  ==========================  =====
-rail  partition (r19)  top (r19)  sum              top, revision B (r16)       limit
+rail  partition (r19)  top (r19)  sum              top, revision B (r20)       limit
 ====  ===============  =========  ===============  ==========================  =====
 VDD   0.90%            1.78%      2.68%            1.78% (sum 2.68%)           3%
 VSS   0.84%            1.85%      2.69%            1.85% (sum 2.69%)           3%
@@ -240,7 +240,7 @@ VSS   0.84%            1.85%      2.69%            1.85% (sum 2.69%)           3
 Sign-off's power at the typical corner with the ``workload`` activity of
 the testbench is 96.3 mW for the partition and 588.5 mW for the top
 (r19), in which each partition counts with its own 96.3 mW (577.8 mW for
-all six), and 591.6 mW for release 1.0's revision B (r16). Each SRAM is
+all six), and 591.1 mW for its revision B (r20). Each SRAM is
 taken as 1.5 mW.
 
 Scan and test mode
@@ -290,9 +290,9 @@ LVS treat it as a black box, and the chip must merge the real macro.
 Known weaknesses
 ----------------
 
-- Revision B's recording exit keeps +21.6 ps of setup at SS, its ingress
-  inputs +43.2 ps and its ``out_ready`` input +48.6 ps (r16, sign-off's
-  tables). The exit's repeater nets carry the suffix ``_net`` (a stage
+- Revision B's recording exit keeps +21.0 ps of setup at SS, its ingress
+  inputs +46.4 ps and its ``out_ready`` input +61.6 ps (r20, sign-off's
+  tables); its hold at the recording inputs is +0.31 ps at FF. The exit's repeater nets carry the suffix ``_net`` (a stage
   after the ECO named them apart from their repeaters, r16).
 - Hold at FF is thin at the top's recording inputs: +0.87 ps at sign-off
   and +0.9 ps flat at ``u_rec_pass.stage1_data[42]_reg/D`` (r19; release
@@ -392,12 +392,12 @@ top release run, six jobs, beside revision B's route       148 minutes         r
 own checks of the base (``make -k checks``)                54 minutes          r15
 views of both base levels                                  10 minutes          r15
 revision B's ECO stage                                     11 minutes          r15
-revision B's detailed route, all nets, twelve threads      108 minutes         r16
-revision B's post-route ECO to GDS                         8 minutes           r16
-revision B's record run, eight jobs                        7 minutes           r16
-revision B's release run, eight jobs                       95 minutes          r16
-revision B's own checks                                    41 minutes          r16
-views of revision B                                        6 minutes           r16
+revision B's detailed route, all nets, twelve threads      145 minutes         r20
+revision B's post-route ECO to GDS                         9 minutes           r20
+revision B's record run, eight jobs                        12 minutes          r20
+revision B's release run, ten jobs                         101 minutes         r20
+revision B's own checks                                    48 minutes          r20
+views of revision B                                        10 minutes          r20
 =========================================================  ==================  ====
 
-The run records of r12, r15 and r16 list every stage.
+The run records of r12, r15, r16 and r20 list every stage.

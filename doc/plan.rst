@@ -940,9 +940,9 @@ Revision B
 
 Revision B is built as an ECO on the routed base top, so that make still
 rebuilds the base from the frozen RTL and scripts. Its start is the base's
-final database from the clean run that signs the base off, r12's
-(``make signoff-base``, ``SIGNOFF PASS`` at both levels); should the base
-be built again, revision B runs again on the new one. It runs with ``make route-rev-b gds-rev-b`` (scripts
+final database from the release build that signs the base off (r19,
+``SIGNOFF PASS`` at both levels); should the base be built again, revision
+B runs again on the new one. It runs with ``make route-rev-b gds-rev-b`` (scripts
 in ``eco/``). The partitions, the clock tree and every
 flop stay as they are. The steps are these:
 
@@ -959,36 +959,21 @@ flop stay as they are. The steps are these:
    margins (35 ps of setup, 10 ps of hold) and SLVT allowed for setup.
    Only new, resized and moved cells are legalized; every other cell is
    locked in place.
-4. The clock nets keep the base's wires, with their non-default rules.
-   The detailed router takes them as special nets, whose wires it leaves
-   as they are, and the two clock port nets get obstructions one spacing
-   wider than their wires on M4 and above, so that other wires keep their
-   double spacing. Every other signal net is routed again from its global
-   route, since an incremental route on the base's wires stopped at pins
-   without an access point (DRT-1231, run r15). The router's wires then go
-   back into the ECO's database, and each net is compared with them shape
-   by shape. The router does not check every rule between the wires that
-   it lays and a special net's wires: revision B's first route of r19
-   ended with no violation in the router, and its own rule check of the
-   whole layout then marked 344 spots on clock wires (corner spacing and
-   end-of-line rules between a signal wire and a clock wire). A repair
-   therefore follows, in rounds: the router's rule check
-   (``drt::check_drc``) of the whole database, in which every wire is a
-   plain wire again, and a route of each signal net that a marker on a
-   clock wire (or on a net that an earlier round routed) names, with the
-   clock nets held as special wiring again, the other signal nets on their
-   plain wires, which the router checks in full and may move, and each
-   marked spot an obstruction; until no such marker names a net to route
-   (four rounds at most). The repair has not yet run to its end (run
-   r19): with the other signal nets held as special wiring too, its
-   rounds left as many markers as they cleared, and with those nets on
-   plain wires the router stopped at a pin without an access point
-   (DRT-1231) on a net that it had not been given, as in r15. A clock net keeps the base's wires unless a pin of it has other
-   shapes than in the base, which happens where step 3 moves a recording
-   flop or resizes it to a cell of another layout (a swap of flavour
-   keeps the layout): such a net is routed again in the repair's first
-   round, as any net whose pins moved. Fill, extraction and the stage
-   report follow, as in the base.
+4. Every net is routed again from its global route, the clock nets too:
+   they keep their cells, connections and non-default rules, but not the
+   base's wires. This misses requirement 11, which freezes the clock nets,
+   and ``check-eco`` reports the miss. Two ways of keeping the wires did
+   not close. An incremental route on the base's wires stopped at pins
+   without an access point (DRT-1231, run r15). A route that held the
+   clock nets as special nets with the base's wires, and routed every
+   other signal net again, ended with no violation in the router, but
+   sign-off's routing check then found 291 rule items between clock wires
+   and other wires (corner spacing and end-of-line rules, which the router
+   does not check against a special net's wires) and two clock nets opened
+   at recording flops that step 3 resized; rounds that routed the marked
+   nets again did not converge (run r19). Their scripts stay in ``eco/``,
+   outside the build; commit 1ad8758 runs them. Fill, extraction and the
+   stage report follow, as in the base.
 
 ``signoff/pce_top_rev_b.toml`` holds the base's limits with revision B's
 port budgets and a ``[frozen]`` table against the base's final database
@@ -998,7 +983,7 @@ flops aside) against 6% of the base's cells and compares every clock cell,
 its place, and every clock net's pins and wires (segments, vias and
 non-default rule) with the base; only a clock net that reaches a recording
 flop whose clock pin moved or changed its shapes may have other wires, and
-the check names each such net.
+the check names each such net. On the route of step 4 it fails.
 
 Eight-beam derivative
 ---------------------

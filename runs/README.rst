@@ -222,3 +222,13 @@ parasitics and propagated clocks, and hold is read at the fast corner.
      - 0 (router)
      -
      - 167,176 (die)
+   * - r20
+     - ``pce_top_rev_b``
+     - revision B of r19's base routed anew, every net from its global route, the clock nets too (router 0 after 8 iterations, 145 minutes); record run passes (routing clean); SIGNOFF PASS in its release run (31 checks), own checks pass; ``check-eco`` fails: 780 of 1,268 clock nets with other wires than the base's (requirement 11 missed), 1,157 instances touched (4.39%)
+     - +21.0
+     - 0
+     - +0.31 (FF)
+     - 0
+     - 0
+     - 27,036
+     - 167,176 (die)

@@ -30,16 +30,16 @@ pce_top,timed_endpoints,36220
 pce_top,wire_length_um,317777
 pce_top_rev_b,bench_beam_msps,56.947
 pce_top_rev_b,bench_fft_loop_cycles,11
-pce_top_rev_b,cell_area_um2,5115
+pce_top_rev_b,cell_area_um2,5080.94
 pce_top_rev_b,core_area_um2,167051
 pce_top_rev_b,die_area_um2,167176
 pce_top_rev_b,excepted_endpoints,644
 pce_top_rev_b,exceptions,11
-pce_top_rev_b,hold_slack_ns,0.003121
+pce_top_rev_b,hold_slack_ns,0.000309
 pce_top_rev_b,max_delays_ns,11.8333
 pce_top_rev_b,period_ns,0.8333
-pce_top_rev_b,power_mw,591.617
-pce_top_rev_b,setup_slack_ns,0.021562
+pce_top_rev_b,power_mw,591.101
+pce_top_rev_b,setup_slack_ns,0.021029
 pce_top_rev_b,synth_cells,20986
 pce_top_rev_b,timed_endpoints,36220
-pce_top_rev_b,wire_length_um,386669
+pce_top_rev_b,wire_length_um,387512

@@ -20,8 +20,7 @@ The partition's RTL was mended after release 1.0 for three defects seen at
 the ports (commit 5e3cb9c: an ignored sweep start counted in `ERRORS` one
 cycle late, the sign of a negative cell part lost at the clip, and a block
 that could copy the processing registers between the two words of a body
-beat), and revision B's route now keeps the base's clock wires. Release
-1.0 (commit f4aadb2) holds the RTL before those mends. The mended RTL was
+beat). Release 1.0 (commit f4aadb2) holds the RTL before those mends. The mended RTL was
 laid out again in run r19, the release build (`make signoff
 DERIVATIVE=0` in a fresh clone with an empty `build/`, brought forward as
 revision B's route stages changed; runs/r19_mended_release.rst). Its base
@@ -34,16 +33,13 @@ pin over the slew limit; scan shift; SLVT share; flat clock; the reset
 simulation); `make signoff` built its views. The base table below gives
 r19's figures.
 
-Revision B of the mended base is not signed off. Its route, which holds
-the clock nets with the base's wires, failed sign-off's routing check in
-its record run (291 rule items between clock wires and other nets, which
-the router had not checked against the held wires, and two clock nets
-opened at recording flops that the ECO resized); a route repair stage now
-follows the route (plan, section Revision B, step 4) and has not yet
-closed it, so revision B's sign-off and own checks have not run on a
-repaired layout. The revision B
-table below therefore still gives release 1.0's revision B (runs r15 and
-r16, on the RTL before the mends), whose route laid the clock nets anew.
+Revision B of the mended base (run r20) routes every net again, the clock
+nets too, since a route that held the clock nets' wires did not close
+(r19); its clock cells, places and connections are the base's, but 780 of
+its 1,268 clock nets have other wires than the base's, a miss of
+requirement 11 that `make check-eco` reports (open items). Its release run gave
+**`SIGNOFF PASS pce_top_rev_b`** (31 checks passed; antenna, rebuilt and
+faults not applicable), and its own checks pass, `check-eco` aside.
 What is open is listed at the end.
 
 ## Targets and results
@@ -75,29 +71,30 @@ What is open is listed at the end.
 
 ### Revision B (`pce_top_rev_b`, an ECO on the routed base)
 
-These are release 1.0's figures (r16, on r15's base, the RTL before the
-mends); revision B of the mended base is not signed off (above, and the
-open items).
+Run r20, on r19's base (runs/r20_rev_b_release.rst).
+
+![pce_top_rev_b routed (r20): the recording exit moved to 0.7 W on the south edge](runs/r20_rev_b.png)
 
 | target | required | measured | run |
 |---|---|---|---|
-| signed off | `signoff run signoff/pce_top_rev_b.toml` passing, every check in both modes | **`SIGNOFF PASS pce_top_rev_b`** in its release run: 31 checks passed, antenna, rebuilt and faults not applicable; DRC 0 (137,146 stock markers), LVS pass | r16 |
-| frozen base | `[frozen]`: clock tree, logic, outline and pin order as the base's final database; only the recording exit's pins move | `frozen` passes (sign-off): clock tree, logic and outline with no change; pin order with three pins excepted (`rec_out_valid`, `rec_out_data[179]`, `scan_en`), whose neighbours change because the exit moves east past the test pins that the base's exit enclosed; the bus and the test pins keep their order | r16 |
-| equivalence to the frozen RTL | `equiv` and `rtl`; no RTL patch | both pass (sign-off) | r16 |
-| recording exit | south exit moved from 0.3 W to 0.7 W, pin order kept | pins at x 358.8 to 444.4 um on M7 (`place_bus_pins`, four free tracks a pin) | r16 |
-| ECO size | at most 6% of the base top's instances touched, the recording pipeline flops aside; clock cells and connections as the base's | 1,100 of 26,941 (4.08%: 623 added, 250 resized, 227 moved, none removed); 1,324 clock cells and 1,326 clock nets identical in cells, places and pins (`make check-eco` of r16, which compared no wires: r16's route laid the clock wires anew) | r16 |
-| setup, SS | slack at least 0 | +21.6 ps (sign-off's worst: the output `rec_out_data[218]`, on clk_rec; clk_core inside the top +41.1 ps); flat +20.5 ps (the partition's own worst path) | r16 |
-| hold, FF | slack at least 0 | +3.12 ps (sign-off, `rec_in_data[25]`); flat +3.1 ps | r16 |
-| ingress budget | 458 ps in and out | `in_*` in +43.2 ps, `in_ready` +105.5 ps at SS (sign-off's tables); flat +43.8 and +104.9 ps | r16 |
-| egress budget | 417 ps in and out | `out_ready` +48.6 ps, outputs +79.2 ps at SS (sign-off's tables); flat +49.3 and +78.6 ps | r16 |
-| recording bus | 500 ps in and out | in +232.4 ps, out +21.6 ps at SS (sign-off's tables and flat) | r16 |
-| output ports' slew at SS | the kit's 320 ps with the specified 8 fF | worst 237.5 ps (`scan_out[4]`), recording exit 214.7 ps (`rec_out_data[101]`), 0 of 339 over, no cell pin over (own check, flat) | r16 |
-| flat timing, both modes and corners | slack at least 0, no slew over the limit | func SS +20.5 / +5.0 ps, func FF +166.7 / +3.1 ps, shift SS hold +14.1 ps, shift FF hold +3.1 ps (setup / hold) | r16 |
-| scan shift through every chain | pattern through each chain | 10 chains pass, every one of 8,357 scan flops on a chain | r16 |
-| SLVT share | at most 28% | 0.90% (249 of 27,564 cells; own check in `make signoff`) | r16 |
-| flat clock | partitions' means within 30 ps of the top's | worst +19.7 ps SS, +19.4 ps FF (`u_beam[5]`) | r16 |
-| static IR drop | 2% per rail at the top | 1.78% VDD, 1.85% VSS from the SoC's feed points (sign-off) | r16 |
-| power | (no target) | 591.6 mW (sign-off, typical corner, `workload` activity) | r16 |
+| signed off | `signoff run signoff/pce_top_rev_b.toml` passing, every check in both modes | **`SIGNOFF PASS pce_top_rev_b`** in its release run: 31 checks passed, antenna, rebuilt and faults not applicable; DRC pass (258 rules), LVS pass | r20 |
+| frozen base | `[frozen]`: clock tree, logic, outline and pin order as the base's final database; only the recording exit's pins move | `frozen` passes (sign-off): clock tree, logic, outline and pin order with 0 changes; its clock-tree table compares cells, places and connections, not wires | r20 |
+| clock nets frozen (requirement 11) | the base's clock cells, connections and wires | **missed**: clock cells, places and every clock net's pins are the base's, but 780 of the 1,268 clock nets were routed again with other wires (`make check-eco` fails; open items) | r20 |
+| equivalence to the frozen RTL | `equiv` and `rtl`; no RTL patch | both pass (sign-off) | r20 |
+| recording exit | south exit moved from 0.3 W to 0.7 W, pin order kept | pins at x 358.8 to 444.4 um on M7 (`place_bus_pins`, four free tracks a pin) | r20 |
+| ECO size | at most 6% of the base top's instances touched, the recording pipeline flops aside | 1,157 of 26,375 (4.39%: 661 added, 268 resized, 228 moved, none removed; `make check-eco`) | r20 |
+| setup, SS | slack at least 0 | +21.0 ps (sign-off's worst: the output `rec_out_data[12]`, on clk_rec; clk_core inside the top +25.8 ps); flat +9.5 ps (the partition's own worst path) | r20 |
+| hold, FF | slack at least 0 | +0.31 ps (sign-off, `rec_in_data[97]`); flat +0.3 ps | r20 |
+| ingress budget | 458 ps in and out | `in_*` in +46.4 ps, `in_ready` +93.7 ps at SS (sign-off's tables); flat +37.2 and +102.9 ps | r20 |
+| egress budget | 417 ps in and out | `out_ready` +61.6 ps, outputs +118.1 ps at SS (sign-off's tables); flat +52.3 and +127.3 ps | r20 |
+| recording bus | 500 ps in and out | in +215.9 ps, out +21.0 ps at SS (sign-off's tables and flat) | r20 |
+| output ports' slew at SS | the kit's 320 ps with the specified 8 fF | worst 269.6 ps (`rec_out_data[128]`), 0 of 339 over, no cell pin over (own check, flat) | r20 |
+| flat timing, both modes and corners | slack at least 0, no slew over the limit | func SS +9.5 / +14.7 ps, func FF +162.2 / +0.3 ps, shift SS hold +14.7 ps, shift FF hold +0.3 ps (setup / hold) | r20 |
+| scan shift through every chain | pattern through each chain | 10 chains pass, every one of 8,357 scan flops on a chain | r20 |
+| SLVT share | at most 28% | 1.15% (311 of 27,036 cells; own check) | r20 |
+| flat clock | partitions' means within 30 ps of the top's | worst +23.5 ps SS, +18.6 ps FF (`u_beam[5]`) | r20 |
+| static IR drop | 2% per rail at the top | 1.78% VDD, 1.85% VSS from the SoC's feed points (sign-off) | r20 |
+| power | (no target) | 591.1 mW (sign-off's record run, typical corner, `workload` activity) | r20 |
 
 The sign-off figures are sign-off's on extracted parasitics with
 propagated clocks; "flat" figures come from `make check-flat-timing`
@@ -176,10 +173,9 @@ then revision B's sign-off, the ECO checks, every product's own checks
 (`make checks-top8` for the derivative) and views (`make views-top8`), and
 its four sign-off runs are release runs (`--release`: the release bars,
 with nothing open). `make signoff DERIVATIVE=0` leaves the derivative out
-(its flow, sign-off, checks and views). At this commit `make signoff`
-fails at revision B's route repair stage, which has not closed (open
-items), and so also at the steps that need revision B's layout; the
-base's flows, sign-off runs, own checks and views still run. A release run compares its main figures with
+(its flow, sign-off, checks and views). `make signoff` ends with a
+failure at this commit, since `make check-eco` fails on revision B's
+clock wires (open items); every other step runs. A release run compares its main figures with
 `runs/signoff.csv` and can't write it, so before each one `make signoff`
 records the figures of the layout that it built, in a run of the checks
 that give them alone (`--only ... --record`). In `make signoff` that
@@ -206,8 +202,11 @@ checks 41 and its views 6, the last two beside the release run
 took 113 minutes to its views, its record and release runs 27 and 98, the
 top's flow 166 (its detailed route 122 at twelve threads), its record and
 release runs 11 and 110 at six jobs, the base's own checks about 37 and
-its views 7; revision B's route with the clock nets held took 64 and its
-record run 12 (runs/r19_mended_release.rst).
+its views 7 (runs/r19_mended_release.rst). In r20, revision B's detailed
+route of every net took 145 minutes at twelve threads, its post-route ECO
+to GDS 9, its record run 12 and its release run 101 at ten jobs, its
+own checks 48 and its views 10, the last two beside the release run
+(runs/r20_rev_b_release.rst).
 
 ## Tools
 
@@ -227,33 +226,33 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/`, `Makefile` | the Yosys and OpenROAD flow, one script a stage, and the hand-off views (`make views`) |
 | `scripts/` | the project's own checks (floorplan, scan, SLVT share, flat timing with port paths and port slew, hold buffers by class, the ECO's touched instances), the worst slack of each interface from a sign-off run's timing tables, the supply feed points and the layout picture |
-| `eco/` | revision B: its constraints, the ECO script on the routed base, its route (the clock nets held with the base's wires as special nets, the other signal nets routed again and put back, then rounds of the router's rule check and a route of each marked net), post-route ECO (with setup swaps), final stage and report, and the renaming of nets that share an instance's name |
+| `eco/` | revision B: its constraints, the ECO script on the routed base, its route (every net routed again), post-route ECO (with setup swaps), final stage and report, and the renaming of nets that share an instance's name; outside the build, the scripts of the held-clock route and its repair rounds, which commit 1ad8758 runs (`make route-rev-b`) |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Open items
 
-- Revision B of the mended base (r19) is not signed off. Its first
-  route held the clock nets with the base's wires and failed sign-off's
-  routing check in its record run: 291 rule items (corner spacing and
-  end-of-line rules on M1 to M4), each between a clock wire and another
-  net or a flop's pin, which the router had not checked against the held
-  wires, and two
-  clock nets open at recording flops that the ECO resized to `SDFHx4`.
-  The route repair stage that now follows the route has not closed it:
-  with the other signal nets held as special wiring its rounds left as
-  many markers as they cleared (254 after 344), and with them on plain
-  wires the router stopped at a pin without an access point (DRT-1231,
-  a scan-enable pin of a net that it was not given), as in r15; `make
-  signoff` therefore fails at revision B's repair stage. Not run on a
-  repaired layout: revision B's post-route ECO, record and release runs,
-  `check-eco` with its clock-wire comparison, its own checks and views,
-  and its interface slacks on the new layout. Revision B's figures above
-  are release 1.0's, whose route laid the clock nets anew (r16: partition
-  clock pins 330.2 to 367.5 ps late at SS against the base's 329.3 to
-  354.4 ps, clock skew 101.7 against 98.1 ps, port skew 29.0 against 28.1
-  ps, each partition's registers within 19.7 against 15.1 ps of the
-  top's).
+- Revision B's clock nets are not frozen (requirement 11): its route
+  (r20) routes every net again from the global routes, the clock nets
+  too. The clock cells, their places, every clock net's connections and
+  non-default rules are the base's, but 780 of the 1,268 clock nets have
+  other wires, and `make check-eco` fails on them. At SS the partition
+  clock pins arrive 327.8 to 351.8 ps late against the base's 327.8 to
+  337.1 ps (final stage), port skew is 27.1 against 22.1 ps (sign-off),
+  and each partition's registers are within 23.5 against 15.0 ps of the
+  top's (flat). Two routes that
+  kept the wires did not close: an incremental route on the base's wires
+  stopped at pins without an access point (DRT-1231, r15), and a route
+  that held the clock nets as special nets with the base's wires (r19)
+  was clean in the router but failed sign-off's routing check (291 rule
+  items between clock wires and other wires, corner spacing and
+  end-of-line rules that the router does not check against a special
+  net's wires, and two clock nets opened at recording flops that the ECO
+  resized); repair rounds of the marked nets did not converge. Those
+  scripts stay in `eco/`, outside the build (commit 1ad8758 runs them).
+- Hold at revision B's recording inputs is +0.31 ps at FF in sign-off and
+  +0.3 ps flat (`rec_in_data[97]`, r20); its post-route ECO left nine
+  recording inputs under its 4 ps target.
 - Hold at the base top's recording inputs is +0.87 ps at FF in sign-off
   and +0.9 ps flat (`rec_in_data[42]` to `u_rec_pass.stage1_data[42]_reg/D`,
   r19; release 1.0: +2.95 ps); the post-route ECO left nine recording
@@ -300,9 +299,10 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
   Each start went on from the stamps and the passed reports, so every
   stage ran to its end once on its final inputs; the base's own checks,
   which have no stamp, ran more than once.
-- Revision B's recording exit keeps +21.6 ps of setup at SS (sign-off),
-  after 40 flavour swaps of the post-route ECO; the ECO stage's global
-  route estimate had read +37.5 ps, 62 ps more than the routed wires. The
+- Revision B's recording exit keeps +21.0 ps of setup at SS (sign-off,
+  r20), after the post-route ECO's flavour swaps (57 in all); in r16 the
+  ECO stage's global route estimate had read +37.5 ps, 62 ps more than
+  the routed wires. The
   exit's repeater nets were named after their repeaters in the ECO stage,
   which a later stage renames (r16); naming them apart at the source was
   left, since it would route revision B again.
@@ -319,12 +319,12 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`, used in place.
   so reruns the partition, which was left as it is. Revision B's post-route
   ECO (`eco/rev_b_eco_find.tcl`) repeats the closing lines of the base's
   (the worst-slack line and the edits file), since changing the base's
-  script would run the base's ECO stage and sign-off again. The route
-  repair's scripts (`eco/rev_b_repair_hold.py`, `eco/rev_b_repair_splice.py`)
-  repeat the database loading and the writing of a wire as special wiring
-  of `eco/rev_b_hold.py` and `eco/rev_b_splice.py`; moving them into a
-  shared module changes the route stage's inputs and so routes revision B
-  again.
+  script would run the base's ECO stage and sign-off again. The held-clock
+  route's repair scripts (`eco/rev_b_repair_hold.py`,
+  `eco/rev_b_repair_splice.py`, outside the build) repeat the database
+  loading and the writing of a wire as special wiring of
+  `eco/rev_b_hold.py` and `eco/rev_b_splice.py`, as commit 1ad8758 ran
+  them.
 - Mutants that survive the bench, each explained and listed in
   `tb/README.md`, with the bench's known weaknesses (the ignored-sweep
   error count is not driven to saturation).
