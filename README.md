@@ -40,6 +40,10 @@ its 1,268 clock nets have other wires than the base's, a miss of
 requirement 11 that `make check-eco` reports (open items). Its release run gave
 **`SIGNOFF PASS pce_top_rev_b`** (31 checks passed; antenna, rebuilt and
 faults not applicable), and its own checks pass, `check-eco` aside.
+Release 1.0.1 is the mended RTL's six-beam top with its revision B: the
+layouts of r19 and r20, whose flows ran at commits 1ad8758 and ec9d503,
+which hold the same flow and RTL files as the commit that names this
+release.
 What is open is listed at the end.
 
 ## Targets and results
