@@ -618,18 +618,45 @@ def case_stop_reload():
     case.read(4, pce.ERRORS, 1)
 
     # Stopping beam 4 completes the block that its last beat opened
+    def send(beats):
+        for _ in range(beats):
+            kind, data = streams[4].next()
+            case.beat(kind, 4, data)
+            case.idle(FULL_RATE_GAP)
+
     case.set_run(4, 0)
     case.read(4, pce.STATUS, 1)
-    for _ in range(255):
-        kind, data = streams[4].next()
-        case.beat(kind, 4, data)
-        case.idle(FULL_RATE_GAP)
+    send(255)
     case.drain()
     case.idle(pce.DRAIN_MARGIN + 100)
     case.read(4, pce.STATUS, 1)
     case.read(4, pce.REPLICA + 512 + 14, 8)
     case.read(4, pce.TWIDDLE + 3, 3)
     case.read(4, pce.ERRORS, 1)
+
+    # Setting run again while the last block is filled keeps the stop
+    def send_through_sweep_start():
+        while streams[4].position not in streams[4].starts:
+            send(1)
+        send(1)
+
+    case.set_run(4, 1)
+    send_through_sweep_start()
+    send(99)
+    case.set_run(4, 0)
+    send(20)
+    case.set_run(4, 1)
+    send(136)
+    assert streams[4].position not in streams[4].starts, "the beat after the stopped block starts a sweep"
+    beam, _, _, line_end, _, _ = case.top.block_log[-1]
+    assert beam == 4 and line_end, "the stopped block did not end its line"
+    send_through_sweep_start()
+    send(256)
+    case.set_run(4, 0)
+    send(255)
+    case.drain()
+    case.idle(pce.DRAIN_MARGIN + 100)
+    case.read(4, pce.STATUS, 1)
     return case
 
 

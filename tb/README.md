@@ -18,7 +18,7 @@ set, 8 for `pce_top8`).
 | `spectra` | impulses, tones, chirps, the overflow pair of the plan, masks and a wrapping band start, a band-0-only tone, cell parts beyond the clip on beams 3 and 4 whose value shifted by `u - 1` ends in 0x0FFFF (negative) or 0x10000 (positive) in its low 17 bits |
 | `egress_stall` | `out_ready` low for 20,000 cycles in mid-traffic; no cell lost |
 | `core_reset` | `rst_core_n` in mid-packet and mid-sweep, a read in the first beat after it |
-| `stop_reload` | a beam stopped and reloaded while its samples keep coming, refused memory writes, a register write in mid-block (model case); then one-beat writes that meet a block's start, each block using both words of the beat or neither (section Register copy) |
+| `stop_reload` | a beam stopped and reloaded while its samples keep coming, refused memory writes, a register write in mid-block, `run` cleared and set again while a beam fills its last block, which must still end its line, with the beats up to the next sweep start dropped (model case); then one-beat writes that meet a block's start, each block using both words of the beat or neither (section Register copy) |
 | `config` | every register, odd-length bursts, parser errors, beams 6 and 7 (not built with six beams, stopped with eight), a read of `ERRORS` right behind two ignored sweep starts, all beats back to back |
 | `rec_pass` | the recording bus alone |
 | `resets` (three seeds) | each reset alone and both together at their minimum lengths from a random start, at each cycle of a handshake, port levels during reset |
@@ -177,6 +177,11 @@ against the specification:
 | `pce_top8` | 12: output mux of beam 7 never gives readback the turn after a range beat | survives: range beats then always go first, and a response waits behind the range beats that the splicer has ready, which end with the block's splice; the order between streams is free by the specification, as for 100 |
 | `pce_top8` | 22: router clock gate of beam 7 loses its drain and closes once `router_done` falls | survives: the router's last memory request ends at the edge that raises `done`, and `done` and `busy` fall while the gate is still open, so no register of the router changes in the drain cycles. As for 19, the gate cannot be asserted from this bench |
 | `pce_top8` | 99, 102: splicer clock gate drains one or two cycles less | survives, as 98 and 101 at `pce_top` |
+
+A loader whose stop condition can never hold (`state == FULL && state ==
+FILL` in place of `||`), so that setting `run` again cancels a stop, fails
+`stop_reload`: the last range beat of beam 4's stopped block comes without
+`out_last`.
 
 ## Known weaknesses
 
